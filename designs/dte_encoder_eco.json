@@ -105,14 +105,18 @@
       "build/eco/src/tests/cases/murphi_word64_match.pkts",
       "build/eco/src/tests/cases/random_mixed.ops",
       "build/eco/src/tests/cases/random_mixed.pkts",
+      "build/eco/src/tests/cases/resync_empty_partial_load.ops",
+      "build/eco/src/tests/cases/resync_empty_partial_load.pkts",
+      "build/eco/src/tests/cases/resync_every_load.ops",
+      "build/eco/src/tests/cases/resync_every_load.pkts",
+      "build/eco/src/tests/cases/resync_no_bubble.ops",
+      "build/eco/src/tests/cases/resync_no_bubble.pkts",
+      "build/eco/src/tests/cases/resync_period_max.ops",
+      "build/eco/src/tests/cases/resync_period_max.pkts",
+      "build/eco/src/tests/cases/resync_restarts.ops",
+      "build/eco/src/tests/cases/resync_restarts.pkts",
       "build/eco/src/tests/cases/rev2_store_h_bypass.ops",
-      "build/eco/src/tests/cases/rev2_store_h_bypass.pkts",
-      "build/eco/src/tests/cases/rs_period_max.ops",
-      "build/eco/src/tests/cases/rs_period_max.pkts",
-      "build/eco/src/tests/cases/rs_period_one.ops",
-      "build/eco/src/tests/cases/rs_period_one.pkts",
-      "build/eco/src/tests/cases/rs_period_three.ops",
-      "build/eco/src/tests/cases/rs_period_three.pkts"
+      "build/eco/src/tests/cases/rev2_store_h_bypass.pkts"
     ],
     "seconds": 40,
     "instance": "dut.u_enc0",

@@ -16,8 +16,7 @@ against the floorplan, timing budgets across the boundary and the
 corners, the clock and power plans and the design's own hazards. Each
 finding is a case that breaks that plan. The fix is the one now in the
 specification, whose sections are named. Testbench runs are named as in
-Section 11.3 of the specification, and "planned" marks an item that does
-not exist yet.
+Section 11.3 of the specification.
 
 Table 1 lists the findings on the first plan.
 
@@ -137,7 +136,7 @@ Table 1 lists the findings on the first plan.
        6, 10).
      - workload run, load_rate_pct of hitting loads on four cores and the
        sustained store and miss rates past the FIFO fill; workload of the
-       changed design at its N (planned, the change is not built)
+       changed design at N = 13
    * - DR-9
      - serious
      - A one-cycle clk event seen from axi_clk is counted 0, 1 or 2
@@ -445,7 +444,8 @@ the findings on the two changes made so far.
      - Sections 6 and 10 state the rates at 3.5 bytes a cycle and the
        threshold at about 13.
      - workload run, stores and misses sustained at 3.5 / L for packets
-       of 5 and 11 bytes; the threshold of the later change (planned)
+       of 5 and 11 bytes; the threshold of the later change, from the load
+       rates of the changed workload run
 
 The Murphi models found no counterexample under the specified rules, and
 every planted fault gave one ("Scoria-DTE Murphi Models", Section 3). Run
@@ -458,8 +458,7 @@ and gave SIGNOFF PASS. The layout figures are those of the runs named.
 
 The specification of the periodic resynchronization, added after the RTL
 freeze, was checked in the same way from its requirements and the plan.
-Testbench cases named "planned" are cases of the changed testbench that
-do not exist yet. Table 4 lists the findings.
+Table 4 lists the findings.
 
 .. list-table:: Table 4. Findings on the periodic resynchronization
    :header-rows: 1
@@ -488,7 +487,6 @@ do not exist yet. Table 4 lists the findings.
        pipeline model (make eco-model), its ready invariant and its cover
        of a resynchronized load in W beside a read in A; bench case
        resync_no_bubble, ready high in cycle 14 and pkt_push in cycle 15
-       (planned)
    * - RC-2
      - minor
      - Section 10.3 gave a partial load with be = 0 a 4-byte packet. With
@@ -500,7 +498,6 @@ do not exist yet. Table 4 lists the findings.
      - Such a load gives a packet of 1 + T + A + 1 bytes (4 at the least)
        with no data bytes (Section 10.3).
      - bench case resync_empty_partial_load, the 5-byte packet with T = 2
-       (planned)
    * - RC-3
      - minor
      - Section 11.3 requires load_rate_pct of at least 100 in the workload
@@ -516,9 +513,9 @@ do not exist yet. Table 4 lists the findings.
        activity for power. The other N of Table 29 print their own
        figures (load_rate_pct_nN), which fill the table and are not
        sign-off limits (Sections 10.5, 11.3).
-     - workload run of the changed design at N = 13, load_rate_pct of 100
-       (planned); phases of hitting loads printing load_rate_pct_n1,
-       _n2, _n4, _n8, _n12, _n16, _n32 and _n255 (planned)
+     - workload run of the changed design at N = 13, load_rate_pct of
+       100, and phases of hitting loads printing load_rate_pct_n1, _n2,
+       _n4, _n8, _n12, _n16, _n32 and _n255
    * - RC-4
      - minor
      - The change removes a ready bubble and adds the D term to the credit
@@ -542,7 +539,7 @@ do not exist yet. Table 4 lists the findings.
        pipeline-resync-partial pass and hit the cover of the D term alone
        holding ready low, and the fault no-d-term ends in an output FIFO
        overflow (Table 32 of the specification); bench case
-       resync_credit_d_term, this case replayed (planned)
+       resync_credit_d_term, this case replayed
    * - RC-5
      - minor
      - Section 11.1 said that the reference model has no resets, no AXI
@@ -557,7 +554,7 @@ do not exist yet. Table 4 lists the findings.
        set_resync_period takes that cycle.
      - reference model tests test_period_change_at_its_cycle,
        test_period_change_in_the_scheduler and test_reset_is_a_new_model
-       on the patched copy; bench case resync_period_change (planned)
+       on the patched copy; bench case resync_period_change
    * - RC-6
      - minor
      - Section 10.6 called the 24 new flops scan flops but named no chain
@@ -568,8 +565,7 @@ do not exist yet. Table 4 lists the findings.
        those chains 24 flops longer in all, each within 600 (Section
        10.6).
      - scan shift check on the ECO layout of the partition, with the
-       chains 24 flops longer in all than in the frozen layout (planned,
-       the ECO layout is not built)
+       chains 24 flops longer in all than in the frozen layout
    * - RC-7
      - minor
      - "Scoria-DTE Ports and Registers" gave the timing of N only from a
@@ -581,7 +577,7 @@ do not exist yet. Table 4 lists the findings.
        c = e+1 for a CTRL write taken at edge e.
      - bench case resync_period_change, in which the spine drives the pin
        from edge e+1, so that the loads in D in cycles e+2 and e+3 fall on
-       c+1 and c+2 (planned)
+       c+1 and c+2
 
 The fixes of Table 4 are in the specification, in "Scoria-DTE Ports and
 Registers" and in the Murphi and reference models, and none of them

@@ -16,7 +16,7 @@ dte_encoder,setup_slack_ns,0.055548
 dte_encoder,synth_cells,21142
 dte_encoder,timed_endpoints,43141
 dte_encoder,wire_length_um,189180
-dte_encoder_eco,bench_cycles,36421
+dte_encoder_eco,bench_cycles,8343
 dte_encoder_eco,bench_load_rate_pct,100
 dte_encoder_eco,bench_load_rate_pct_n0,100
 dte_encoder_eco,bench_load_rate_pct_n1,8
@@ -27,7 +27,7 @@ dte_encoder_eco,bench_load_rate_pct_n255,100
 dte_encoder_eco,bench_load_rate_pct_n32,100
 dte_encoder_eco,bench_load_rate_pct_n4,31.8
 dte_encoder_eco,bench_load_rate_pct_n8,63.6
-dte_encoder_eco,bench_mean_packet_bytes,10.44
+dte_encoder_eco,bench_mean_packet_bytes,9.1
 dte_encoder_eco,bench_miss_rate,0.321
 dte_encoder_eco,bench_store_rate,0.702
 dte_encoder_eco,cell_area_um2,4398.82
@@ -37,7 +37,7 @@ dte_encoder_eco,excepted_endpoints,0
 dte_encoder_eco,exceptions,1
 dte_encoder_eco,hold_slack_ns,0.007744
 dte_encoder_eco,period_ns,1.111
-dte_encoder_eco,power_mw,14.4777
+dte_encoder_eco,power_mw,13.6306
 dte_encoder_eco,setup_slack_ns,0.054854
 dte_encoder_eco,synth_cells,21069
 dte_encoder_eco,timed_endpoints,43261
@@ -59,7 +59,7 @@ dte_top,setup_slack_ns,0.04232
 dte_top,synth_cells,11994
 dte_top,timed_endpoints,19527
 dte_top,wire_length_um,165076
-dte_top_eco,bench_cycles,36421
+dte_top_eco,bench_cycles,8343
 dte_top_eco,bench_load_rate_pct,100
 dte_top_eco,bench_load_rate_pct_n0,100
 dte_top_eco,bench_load_rate_pct_n1,8
@@ -70,7 +70,7 @@ dte_top_eco,bench_load_rate_pct_n255,100
 dte_top_eco,bench_load_rate_pct_n32,100
 dte_top_eco,bench_load_rate_pct_n4,31.8
 dte_top_eco,bench_load_rate_pct_n8,63.6
-dte_top_eco,bench_mean_packet_bytes,10.44
+dte_top_eco,bench_mean_packet_bytes,9.1
 dte_top_eco,bench_miss_rate,0.321
 dte_top_eco,bench_store_rate,0.702
 dte_top_eco,cell_area_um2,2401.73
@@ -80,7 +80,7 @@ dte_top_eco,excepted_endpoints,0
 dte_top_eco,exceptions,1
 dte_top_eco,hold_slack_ns,0.002111
 dte_top_eco,period_ns,1.111
-dte_top_eco,power_mw,69.6944
+dte_top_eco,power_mw,69.9011
 dte_top_eco,setup_slack_ns,0.043785
 dte_top_eco,synth_cells,11994
 dte_top_eco,timed_endpoints,19591
