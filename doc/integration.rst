@@ -190,7 +190,8 @@ it was built from. None of these files is committed.
    ===========================  ==============================================  ==============================================
    GDS                          partition, SRAM macros as empty cells           top with the partitions merged, SRAM macros
                                                                                 as empty cells
-   LEF                          the abstract that the top routes against        abstract of the top's ECO database
+   LEF                          the abstract that the top routes against        abstract of the top's ECO database, written
+                                                                                as the partition's
    Liberty (slow, typical,      timing model of each corner, written without    the same, with the partitions timed by their
    fast)                        the clock port's driving cell                   model of that corner
    Netlist                      routed netlist, scan stitched                   routed netlist, scan stitched
@@ -209,11 +210,13 @@ referenced by name, and their own views are needed alongside. Their
 Liberty is typical only, so every timing and power figure through a macro
 is an estimate.
 
-The top's own abstract has every pin shape inside an obstruction of its
-layer, as written by the layout tool. The partition's own abstract had the
-same property and the top's router could not reach its pins, so the top
-reads an abstract of its own making. Nothing has been routed against the
-top's abstract.
+The top's abstract is written as the partition's is. Every layer is
+closed beyond a band of 1 um along the edge, the band is kept as drawn,
+and the wire that leaves each pin is joined to the pin, so that no pin
+lies inside an obstruction of its own layer. ``make handoff`` fails when a
+signal pin shape of either abstract overlaps an obstruction of its layer
+(``scripts/checks/abstract_pins.py``). Nothing has been routed against
+the top's abstract.
 
 The following were not checked on the hand-off views themselves: the top's
 Liberty against sign-off or flat timing, a route of the cluster against

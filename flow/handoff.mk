@@ -50,8 +50,11 @@ endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,$(corner))))
 
-$(HANDOFF_TOP_LEF): $(HANDOFF_TOP_VIEWS)/$(TOP_DESIGN).slow.lib
+$(HANDOFF_TOP_VIEWS)/$(TOP_DESIGN)_edge.lef: $(HANDOFF_TOP_VIEWS)/$(TOP_DESIGN).slow.lib
 	@test -s $@
+
+$(HANDOFF_TOP_LEF): $(HANDOFF_TOP_VIEWS)/$(TOP_DESIGN)_edge.lef scripts/top/merge_pins.py
+	$(PYTHON) scripts/top/merge_pins.py $< --out $@ --edge $(TOP_ABSTRACT_EDGE)
 
 # --------------------------------------------------------------------------
 # Hand-off folder
@@ -111,14 +114,15 @@ HANDOFF_NOTES = \
     --note '$(TOP_DESIGN)/*.gds=partitions merged, SRAM macros as empty cells' \
     --note '$(TOP_PARTITION)/*.gds=SRAM macros as empty cells' \
     --note '$(TOP_PARTITION)/*.lef=abstract of the partition that the top routes against' \
-    --note '$(TOP_DESIGN)/*.lef=abstract of the ECO database' \
+    --note '$(TOP_DESIGN)/*.lef=abstract of the ECO database, each layer closed past a 1 um edge band' \
     --note '*.sdc=sourced project files written in place' \
     --note '*.odb=ECO database of the router' --note '*.def=ECO database as DEF'
 
 $(HANDOFF)/inputs.sha256: $(HANDOFF_TOP_LIBERTY) $(HANDOFF_TOP_LEF) FORCE
 	$(call handoff_require,$(HANDOFF_SOURCES) $(HANDOFF_PIN_MATCH))
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(HANDOFF_SOURCES) $(HANDOFF_PIN_MATCH) $(SDC_ALL) flow/handoff.mk scripts/handoff/manifest.py
+	@$(STAMP) $@ $(HANDOFF_SOURCES) $(HANDOFF_PIN_MATCH) $(SDC_ALL) flow/handoff.mk scripts/handoff/manifest.py \
+	    scripts/checks/abstract_pins.py
 
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF)/inputs.sha256
 	rm -rf $@ $(dir $(HANDOFF_PARTITION)) $(dir $(HANDOFF_TOP))
@@ -132,6 +136,7 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF)/inputs.sha256
 	        $(HANDOFF_INLINE_SDC) constraints/$$level.$$mode.sdc > $(HANDOFF)/$$level/$$level.$$mode.sdc || exit 1; \
 	    done; \
 	done
+	$(PYTHON) scripts/checks/abstract_pins.py $(HANDOFF_PARTITION).lef $(HANDOFF_TOP).lef
 	$(PYTHON) scripts/handoff/manifest.py --root $(HANDOFF) --out $@ \
 	    --title "Scoria-DTE hand-off views with periodic resynchronization" $(HANDOFF_NOTES) $(HANDOFF_FILES)
 

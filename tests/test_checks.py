@@ -198,6 +198,22 @@ def test_scan_shift_length_limit(tmp_path):
 
 
 # ==========================================================================
+# Abstract pins
+# ==========================================================================
+@pytest.mark.parametrize("lef, status, message", [
+    ("abstract_clear.lef", PASS, "block              3 pins      2 signal shapes      0 in obstructions  ok"),
+    ("abstract_pin_covered.lef", FAIL, "pin data_out on M4 at 19.5 6 lies in an obstruction"),
+    ("abstract_no_pin.lef", ERROR, "macro block has no pin"),
+    ("abstract_unparsed.lef", ERROR, "abstract_unparsed.lef:13: cannot read"),
+    ("no_such.lef", ERROR, "No such file"),
+])
+def test_abstract_pins(lef, status, message):
+    code, output = run("abstract_pins.py", case(lef))
+    assert code == status, output
+    assert message in output
+
+
+# ==========================================================================
 # Make targets
 # ==========================================================================
 @pytest.mark.parametrize("target, setting", [

@@ -44,9 +44,10 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views/$de
 # --------------------------------------------------------------------------
 # Abstract
 # --------------------------------------------------------------------------
-# The default bloat merges the obstructions. Every pin shape still lies
-# inside an obstruction of its own layer, as with each option of the
-# command, which the integration's router must allow for.
+# Each layer of the top is closed beyond a micron of its edge, and the
+# edge band stays as drawn, as in the partition's abstract. The wire that
+# leaves each pin is then joined to the pin by the hand-off, so no pin
+# lies inside an obstruction of its own layer.
 if {$corner eq "slow"} {
-    write_abstract_lef $views/$design.lef
+    layout_write_abstract $views/${design}_edge.lef $::env(TOP_ABSTRACT_EDGE)
 }
