@@ -80,7 +80,7 @@ dte_top_eco,excepted_endpoints,0
 dte_top_eco,exceptions,1
 dte_top_eco,hold_slack_ns,0.002111
 dte_top_eco,period_ns,1.111
-dte_top_eco,power_mw,69.9011
+dte_top_eco,power_mw,66.5126
 dte_top_eco,setup_slack_ns,0.043785
 dte_top_eco,synth_cells,11994
 dte_top_eco,timed_endpoints,19591
