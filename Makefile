@@ -81,7 +81,7 @@ export SYNTH_PARAMETERS = $(if $(and $(FIFO_DEPTH),$(filter dte_encoder,$(LEVEL)
 # --------------------------------------------------------------------------
 # Entry points
 # --------------------------------------------------------------------------
-.PHONY: help ci bench verify early equiv model signoff clean FORCE synth test-model eco-bench
+.PHONY: help ci ci-lane bench verify early equiv model signoff clean FORCE synth test-model eco-bench
 
 help:
 	@echo "make synth|floorplan|place|cts|route|final [LEVEL=$(LEVELS)]"
@@ -187,17 +187,21 @@ verify: | build
 model:
 	$(MAKE) -C murphi model
 
-# Every step runs, and the summary line counts them
-CI_STEPS = test-model check-cases verify eco-bench synth-dte_encoder equiv-dte_encoder \
-           early-dte_encoder synth-dte_top early-dte_top check-reset-x landing-log \
-           check-inv-latency $(CI_TARGETS)
+# Every step runs, and the summary line counts them. The bench steps and
+# the flow steps share no files, so they run side by side in two lanes,
+# each with its own log, printed once both have ended.
+CI_BENCH_STEPS   = verify eco-bench
+CI_FLOW_STEPS    = test-model check-cases synth-dte_encoder equiv-dte_encoder \
+                   early-dte_encoder synth-dte_top early-dte_top check-reset-x landing-log \
+                   check-inv-latency $(CI_TARGETS)
+CI_FLOW_THREADS ?= 4
 
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 
-ci: | build
+ci-lane:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(STEPS); do \
 	    echo "==== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); echo "==== $$step passed"; \
@@ -205,7 +209,28 @@ ci: | build
 	        failed=$$((failed + 1)); echo "==== $$step FAILED"; \
 	    fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed $$failed" > $(LANE_RESULT)
+
+ci: | build
+	@mkdir -p build/ci
+	@rm -f build/ci/*.result
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-lane STEPS="$(CI_BENCH_STEPS)" \
+	    LANE_RESULT=build/ci/bench.result > build/ci/bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory ci-lane STEPS="$(CI_FLOW_STEPS)" THREADS=$(CI_FLOW_THREADS) \
+	    LANE_RESULT=build/ci/flow.result > build/ci/flow.log 2>&1 & flow=$$!; \
+	wait $$bench; wait $$flow; \
+	cat build/ci/bench.log build/ci/flow.log; \
+	passed=0; failed=0; \
+	for lane in bench flow; do \
+	    if [ -s build/ci/$$lane.result ]; then \
+	        read lane_passed lane_failed < build/ci/$$lane.result; \
+	    else \
+	        echo "==== lane $$lane left no result"; lane_passed=0; lane_failed=1; \
+	    fi; \
+	    passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
+	done; \
+	echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
 # --------------------------------------------------------------------------
