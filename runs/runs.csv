@@ -53,3 +53,7 @@ run,level,stage,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 022c,dte_encoder_eco,signoff,54.9,0.0,7.7,0,0,4398.8,24159,490c86b,--release; SIGNOFF PASS; coverage 100 and 100%; mutants 29/30 20/20; power 14.48 mW at N = 13
 022d,dte_top_eco,signoff,43.8,0.0,2.1,0,0,,16851,490c86b,--release; SIGNOFF FAIL on record only: power_mw 69.694 against 66.115; renewed after the run; flat 5.1 and 5.1 ps; IR 1.46% both levels
 022e,dte_top_eco,signoff,43.8,0.0,2.1,0,0,,16851,5a06c42,--release alone on run 022's build at the renewed power record; SIGNOFF PASS (31 passed)
+023a,dte_encoder,signoff,55.5,0.0,7.9,0,0,4374.3,23935,81f483a,clean make signoff with the revised bench; SIGNOFF PASS; lock not compared (no locked copy beside the clone)
+023b,dte_top,signoff,42.3,0.0,3.6,0,0,,16847,81f483a,SIGNOFF PASS; IR 0.85% and 1.41% both levels; flat 5.2 and 5.1 ps
+023c,dte_encoder_eco,signoff,54.9,0.0,7.7,0,0,4398.8,24159,81f483a,--release; SIGNOFF PASS; power 13.63 mW at N = 13 in the revised workload
+023d,dte_top_eco,signoff,43.8,0.0,2.1,0,0,,16851,81f483a,--release; SIGNOFF FAIL on record only: power_mw 66.513 against 69.901 taken beside a stale partition report; renewed in 846de6b
