@@ -244,9 +244,9 @@ because their drops add. Table 8 gives the shares at 0.63 V.
    ==========  =======  =========  ====================================
 
 The drop of the cluster's grid ahead of the top's mesh is not part of
-this budget. In run 022 the changed partition's drop was 0.56% and the
-changed top's 0.90%, 1.46% added over both levels, and the sign-off power
-was 14.48 mW a partition and 69.69 mW for the whole block in the workload
+this budget. In run 024 the changed partition's drop was 0.56% and the
+changed top's 0.85%, 1.41% added over both levels, and the sign-off power
+was 13.63 mW a partition and 66.51 mW for the whole block in the workload
 at N = 13. Every figure that includes a macro rests on the macros'
 typical-only views and the specification's power estimates, so these are
 estimates.

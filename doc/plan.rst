@@ -1201,7 +1201,7 @@ Table 29 gives the rate for several N. The bytes a cycle are those that
 four cores at one load a cycle would need. The last column gives the
 figures that the testbench's workload run measured on the changed design
 (``load_rate_pct`` at N = 13 and ``load_rate_pct_nN`` for the others, run
-022), as given below the table.
+024), as given below the table.
 
 .. table:: Table 29. Sustained rate of hitting loads against N
 
@@ -1705,15 +1705,18 @@ on.
 
 .. table:: Table 26. Scripts of the project checks
 
-   ======================  ==================================  =================  ====================================
-   Check                   Script                              Target             Run on the design
-   ======================  ==================================  =================  ====================================
-   scan shift              ``scripts/checks/scan_shift.py``    check-scan-shift   16 and 72 chains, final layouts
-   four-state reset        ``scripts/checks/reset_x.py``       check-reset-x      RTL, in CI; no netlist yet
-   flat timing             ``scripts/checks/flat_timing.py``   check-flat-timing  run 013: 52.4 ps setup, 5.8 ps hold
-   utilization             ``scripts/check_floorplan.py``      check-floorplan    54.2%, run 007
-   channel width           ``scripts/top/check_channel.py``    test-top-channel   top's macro stage, run 009
-   SLVT share              ``scripts/checks/slvt_share.py``    check-slvt         0.38% of all cells, final layouts
-   invalidation latency    ``scripts/checks/inv_latency.py``   check-inv-latency  0 or 1 cycles, all 12 pairs, in CI 
-   IR drop between levels  ``scripts/checks/ir_total.py``      check-ir           not yet, the top's drop is missing
-   ======================  ==================================  =================  ====================================
+   ======================  ===================================  =================  ======================================
+   Check                   Script                               Target             Run on the design
+   ======================  ===================================  =================  ======================================
+   scan shift              ``scripts/checks/scan_shift.py``     check-scan-shift   16 and 72 chains, final and ECO
+                                                                                   layouts, run 024
+   four-state reset        ``scripts/checks/reset_x.py``        check-reset-x      RTL and patched RTL, run 024 and CI
+   flat timing             ``scripts/checks/flat_timing.py``    check-flat-timing  5.1 ps setup, 5.1 ps hold on the
+                                                                                   changed design, run 024
+   utilization             ``scripts/check_floorplan.py``       check-floorplan    54.2%, run 007
+   channel width           ``scripts/top/check_channel.py``     test-top-channel   10.0 um, run 024
+   SLVT share              ``scripts/checks/slvt_share.py``     check-slvt         0.88% of 113,487 cells, run 024
+   invalidation latency    ``scripts/checks/inv_latency.py``    check-inv-latency  0 or 1 cycles, all 12 pairs, run 024
+   IR drop between levels  ``scripts/checks/ir_total.py``       check-ir           1.41% a rail, run 024
+   abstract pins           ``scripts/checks/abstract_pins.py``  handoff            both hand-off abstracts, run 024
+   ======================  ===================================  =================  ======================================

@@ -57,3 +57,7 @@ run,level,stage,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 023b,dte_top,signoff,42.3,0.0,3.6,0,0,,16847,81f483a,SIGNOFF PASS; IR 0.85% and 1.41% both levels; flat 5.2 and 5.1 ps
 023c,dte_encoder_eco,signoff,54.9,0.0,7.7,0,0,4398.8,24159,81f483a,--release; SIGNOFF PASS; power 13.63 mW at N = 13 in the revised workload
 023d,dte_top_eco,signoff,43.8,0.0,2.1,0,0,,16851,81f483a,--release; SIGNOFF FAIL on record only: power_mw 66.513 against 69.901 taken beside a stale partition report; renewed in 846de6b
+024a,dte_encoder,signoff,55.5,0.0,7.9,0,0,4374.3,23935,48f73d5,clean release run; SIGNOFF PASS; IR 0.56%; power 13.54 mW
+024b,dte_top,signoff,42.3,0.0,3.6,0,0,,16847,48f73d5,SIGNOFF PASS; IR 0.85% and 1.41% both levels; flat 5.2 and 5.1 ps
+024c,dte_encoder_eco,signoff,54.9,0.0,7.7,0,0,4398.8,24159,48f73d5,--release; SIGNOFF PASS; power 13.63 mW at N = 13; coverage 100 and 100%
+024d,dte_top_eco,signoff,43.8,0.0,2.1,0,0,,16851,48f73d5,--release; SIGNOFF PASS (31 passed); flat 5.1 and 5.1 ps; IR 1.41% both levels; power 66.51 mW
