@@ -54,7 +54,8 @@ set_keep_registers
 # --------------------------------------------------------------------------
 # Constraints
 # --------------------------------------------------------------------------
-read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
+# A grade's constraints source the shared margins from the folder above
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $env(SYNTH_SDC)
 
 # Port budgets count from the registers' mean clock arrival, so the depth
 # of the clock tree must not be charged to port paths.
