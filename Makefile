@@ -15,7 +15,9 @@ include tools/tools.mk
 # --------------------------------------------------------------------------
 LEVELS      := dte_encoder dte_top
 LEVEL       ?= dte_encoder
-BUILD        = build/$(LEVEL)
+# Speed grade: empty for release 1.0 (900 MHz), 1g for the 1.0 GHz grade
+GRADE       ?=
+BUILD        = build/$(if $(GRADE),$(GRADE)/)$(LEVEL)
 THREADS     ?= 8
 PYTHON      ?= python3
 STAMP        = $(PYTHON) scripts/stamp.py
@@ -57,14 +59,15 @@ CLOCKS_dte_top       := clk axi_clk
 # Output FIFO depth of the partition; empty keeps the RTL default
 FIFO_DEPTH  ?=
 
-DESIGN_JSON  = designs/$(LEVEL).json
+DESIGN_JSON  = designs/$(LEVEL)$(if $(GRADE),_$(GRADE)).json
 RTL_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 RTL_INCLUDES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))' 2>/dev/null)
 MACRO_LIBS   = $(foreach macro,$(MACROS_$(LEVEL)),$(ASAP7_LIB)/$(macro).lib)
 LIBERTY      = $(LIB_LVT) $(LIB_SLVT) $(LIB_RVT_SEQ) $(MACRO_LIBS)
-SDC_FUNC     = constraints/$(LEVEL).func.sdc
-SDC_SHIFT    = constraints/$(LEVEL).shift.sdc
-SDC_ALL      = $(wildcard constraints/*.sdc)
+SDC_DIR      = constraints$(if $(GRADE),/$(GRADE))
+SDC_FUNC     = $(SDC_DIR)/$(LEVEL).func.sdc
+SDC_SHIFT    = $(SDC_DIR)/$(LEVEL).shift.sdc
+SDC_ALL      = $(wildcard constraints/*.sdc $(if $(GRADE),$(SDC_DIR)/*.sdc))
 
 # Read by the synthesis and equivalence scripts
 export SYNTH_TOP        = $(LEVEL)
@@ -146,6 +149,9 @@ $(BUILD)/equiv/passed: $(BUILD)/equiv/inputs.sha256
 # It may set EARLY_INPUT_<level> to a placed DEF, EQUIV_NETLIST_<level> to a
 # placed netlist, FLOW_REACHES_GDS to 1, and add to CI_TARGETS.
 CI_TARGETS :=
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+endif
 -include flow/stages.mk
 include flow/top.mk
 include eco/eco.mk
@@ -277,3 +283,4 @@ clean:
 # --------------------------------------------------------------------------
 include scripts/checks/checks.mk
 include flow/handoff.mk
+-include scripts/grade/report.mk

@@ -6,7 +6,7 @@
 source [file dirname [info script]]/common.tcl
 
 read_timing_views
-load_stage stitch
+load_stage $::env(PLACE_START)
 read_constraints $::env(PLACE_SDC)
 
 estimate_parasitics -placement

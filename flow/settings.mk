@@ -90,6 +90,9 @@ SCAN_OUT_BUFFER    ?= BUFx2_ASAP7_75t_L
 # Placement
 # --------------------------------------------------------------------------
 PLACE_DENSITY      ?= 0.60
+# Stage that legal placement starts from: stitch, or spares where spare
+# cells are added after the first global placement
+PLACE_START        ?= stitch
 PLACE_SEED         ?= 1
 PLACE_SDC          ?= constraints/dte_encoder.flow.sdc
 JUDGE_SDC          ?= constraints/dte_encoder.func.sdc

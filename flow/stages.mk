@@ -69,7 +69,8 @@ $(eval $(call layout_stage,grid,grid,$(BUILD)/pins/pins.odb))
 $(eval $(call layout_stage,scan,scan_swap,$(BUILD)/grid/grid.odb))
 $(eval $(call layout_stage,global,global_place,$(BUILD)/scan/scan.odb,$(PLACE_SDC) $(SDC_ALL)))
 $(eval $(call layout_stage,stitch,scan_stitch,$(BUILD)/global/global.odb))
-$(eval $(call layout_stage,place,place,$(BUILD)/stitch/stitch.odb,$(PLACE_SDC) $(SDC_ALL)))
+$(eval $(call layout_stage,spares,spares,$(BUILD)/stitch/stitch.odb))
+$(eval $(call layout_stage,place,place,$(BUILD)/$(PLACE_START)/$(PLACE_START).odb,$(PLACE_SDC) $(SDC_ALL)))
 $(eval $(call layout_stage,cts,cts,$(BUILD)/place/place.odb,$(PLACE_SDC) $(SDC_ALL) $(PNR_SOURCES)))
 $(eval $(call layout_stage,groute,global_route,$(BUILD)/cts/cts.odb,$(PLACE_SDC) $(SDC_ALL)))
 $(eval $(call layout_stage,route,detailed_route,$(BUILD)/groute/groute.odb,$(PLACE_SDC) $(SDC_ALL)))
@@ -108,7 +109,7 @@ $(PLACE_CHECK): $(BUILD)/place/place.def scripts/check_floorplan.py scripts/layo
 #   $(1) stage   $(2) mode
 define stage_report
 $(BUILD)/$(1)/report_$(2).txt: $(BUILD)/$(1)/$(1).odb flow/report_stage.tcl $(LAYOUT_SCRIPT_COMMON) $(SDC_ALL)
-	REPORT_STAGE=$(1) REPORT_MODE=$(2) REPORT_SDC=constraints/$(LEVEL).$(2).sdc \
+	REPORT_STAGE=$(1) REPORT_MODE=$(2) REPORT_SDC=$(SDC_DIR)/$(LEVEL).$(2).sdc \
 	    $$(PNR) flow/report_stage.tcl 2>&1 | tee $(BUILD)/$(1)/report_$(2).log
 endef
 

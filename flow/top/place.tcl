@@ -6,7 +6,7 @@
 source [file dirname [info script]]/common.tcl
 
 read_timing_views
-load_stage stitch
+load_stage $::env(TOP_PLACE_START)
 read_constraints $::env(TOP_PLACE_SDC)
 
 estimate_parasitics -placement

@@ -116,6 +116,7 @@ TOP_AXI_CLOCK         ?= axi_clk
 # Placement
 # --------------------------------------------------------------------------
 TOP_PLACE_DENSITY    ?= 0.60
+TOP_PLACE_START      ?= stitch
 TOP_PLACE_SEED       ?= 1
 TOP_PLACE_SDC        ?= constraints/dte_top.flow.sdc
 TOP_JUDGE_SDC        ?= constraints/dte_top.func.sdc
