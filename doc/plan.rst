@@ -1720,3 +1720,135 @@ on.
    IR drop between levels  ``scripts/checks/ir_total.py``       check-ir           1.41% a rail, run 024
    abstract pins           ``scripts/checks/abstract_pins.py``  handoff            both hand-off abstracts, run 024
    ======================  ===================================  =================  ======================================
+
+12 The 1.0 GHz Grade
+====================
+
+The 1.0 GHz grade is the changed design of Section 10 built for a
+1,000 ps clock at the same SS, 0.63 V, 100 C corner. It keeps the
+outlines, pins and placements of release 1.0.
+
+12.1 Clocks and Port Budgets
+----------------------------
+
+``axi_clk`` is still divided by two from the source of ``clk``, and the
+clock uncertainty, the derates and the skew between the clock ports of
+Section 2.4 are unchanged. Every port budget keeps its share of the period
+and its minimum delay of 0, and the shift mode keeps its 10 ns clock.
+Table 33 gives the clocks and the maximum delays of the port budgets
+against release 1.0.
+
+.. table:: Table 33. Clocks and port budgets of the grade (ps)
+
+   ========================================  ============  ==============
+   Item                                      Release 1.0   1.0 GHz grade
+   ========================================  ============  ==============
+   ``clk`` period                            1,111         1,000
+   ``axi_clk`` period                        2,222         2,000
+   Setup uncertainty                         30            30
+   Hold uncertainty                          8             8
+   ``retK_*`` at the top (65%)               722           650
+   ``ret_*`` at the partition                772           700
+   Partition's spine ports (50%)             555           500
+   ``fnl_*`` (40%)                           445           400
+   ``s_axi_*`` (50% of ``axi_clk``)          1,111         1,000
+   ``rst_n``                                 555           500
+   ``axi_rst_n``                             1,111         1,000
+   Scan ports in mode ``func``               555           500
+   ========================================  ============  ==============
+
+The core drives and samples the retirement port 650 ps into the cycle,
+which leaves 350 ps between the top's edge and the partition's first
+flop. The top keeps 50 ps of it for its port buffer and wire, so the
+partition's ``ret_`` inputs and ``ret_ready`` are budgeted at 700 ps and
+300 ps are left inside the partition. Table 34 follows one retirement
+input as Table 13 does for release 1.0. It leaves about 191 ps for wire
+and margin, against about 230 ps in release 1.0.
+
+.. table:: Table 34. Retirement input path at 1,000 ps
+
+   ===========================================  ===========  ============
+   Item                                         Delay (ps)   Left (ps)
+   ===========================================  ===========  ============
+   Clock period                                              1,000
+   Core logic ahead of the top's port           650          350
+   Top port buffer, wire and OCV                50           300
+   Setup of the partition's first flop          36           264
+   Setup uncertainty                            30           234
+   Partition OCV and port buffer                about 43     about 191
+   ===========================================  ===========  ============
+
+12.2 Release 1.0 Layouts at 1,000 ps
+------------------------------------
+
+The routed layouts of the changed design of release 1.0 were timed with
+the grade's constraints, flat and the partition alone, for setup at the
+slow corner (run 025). Table 35 gives every class with a failing end.
+A class marked met has no end within 30 ps of failing, and n/a one that
+has no paths at that level.
+
+.. table:: Table 35. Failing ends of release 1.0 at 1,000 ps (run 025)
+
+   =========================  =====  ======  ========  =========  =========  =========
+   Class                      Flat   Flat    Flat      Partition  Partition  Partition
+                              ends   worst   TNS       ends       worst      TNS
+   =========================  =====  ======  ========  =========  =========  =========
+   retirement input           302    -33.9   -2,165.0  0          met        0
+   retirement to counters     5      -18.3   -38.7     n/a        n/a        n/a
+   register block             2      -68.9   -69.0     n/a        n/a        n/a
+   clk/axi_clk crossing       1      -14.2   -14.2     n/a        n/a        n/a
+   lookup and macros          12     -12.6   -131.7    3          -12.6      -32.7
+   ``u_port``                 4      -11.6   -46.2     1          -11.6      -11.6
+   ``pkt_ready`` to FIFO      0      met     0         6          -9.2       -31.6
+   gates
+   all                        326    -68.9   -2,464.9  10         -12.6      -75.9
+   =========================  =====  ======  ========  =========  =========  =========
+
+Of the 326 failing ends of the flat level 324 miss by less than 30 ps,
+and so do all 10 of the partition. The retirement inputs hold 88% of the
+flat TNS and fail flat only. The partition alone meets its ``ret_``
+budget by 30 ps or more, while the top spends 127.1 ps against its 50 ps
+on the worst end. The spine, the merge unit, the packer, the trace buffer
+and the funnel port have no failing end. No end fails hold at the fast
+corner, and the hold slacks equal those at 1,111 ps.
+
+12.3 Levers
+-----------
+
+Each failing class is closed with the cheapest lever that its data
+allows, in this order: the threshold voltage (Vt), sizing and buffering,
+the clock (the partitions' 40 ps lag, the trunk's latency and useful skew
+at leaf nets), placement and pins inside the fixed outlines, and last
+RTL retiming that keeps every cycle at the ports. SLVT cells are placed
+by slack after routing, within the specification's 25% of cells, of
+which release 1.0 uses 0.88% (run 024). Table 36 gives the levers of
+each class and the picoseconds it needs, its worst slack negated.
+
+.. table:: Table 36. Levers of each failing class (run 025)
+
+   =========================  ======  ================================================
+   Class                      Needed  Levers in order
+                              (ps)
+   =========================  ======  ================================================
+   retirement input           33.9    Vt and sizing of the top's port buffer and hold
+                                      cells (96.1 of the 127.1 ps spent at the top on
+                                      the worst end), then useful skew at the
+                                      ``u_port`` leaf nets, clocked 62.5 ps before the
+                                      reference register, within the 51.9 ps of flat
+                                      hold slack.
+   retirement to counters     18.3    Vt and sizing of the port buffer and hold cell.
+   register block             68.9    Sizing of the four hold cells at the counter's
+                                      D pin (244.6 ps, with 64.8 ps of hold slack),
+                                      then Vt on the increment chain.
+   clk/axi_clk crossing       14.2    Sizing of the six hold cells on the path.
+   lookup and macros          12.6    Vt and sizing on the compare and the count
+                                      enable, then useful skew at their leaf nets.
+   ``u_port``                 11.6    Vt and sizing of the resynchronization ECO's
+                                      cells into ``ret_ready``.
+   ``pkt_ready`` to FIFO      9.2     None flat, where it passes by 30 ps or more.
+   gates                              Alone, sizing of its 78.3 ps hold cell.
+   =========================  ======  ================================================
+
+No RTL retiming is planned. Every failing end but the packet counter's
+misses by less than 34 ps, and the counter's hold cells alone take
+244.6 ps of its path.
