@@ -179,10 +179,18 @@ estimate_parasitics -placement
 # through the groups of its west half and back south through the rest,
 # through each group from flop to nearest flop.
 proc is_scan_flop {inst} {
+    # Spare flops stay off the chains
+    if {[string match spare_* [$inst getName]]} {
+        return 0
+    }
     return [string match $::env(SCAN_FLOP)* [[$inst getMaster] getName]]
 }
 
 proc is_buffer {inst} {
+    # Spare buffers drive nothing and must outlast the idle-buffer sweep
+    if {[string match spare_* [$inst getName]]} {
+        return 0
+    }
     set master [[$inst getMaster] getName]
     return [expr {[string match BUF* $master] || [string match HB* $master]}]
 }

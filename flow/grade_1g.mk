@@ -25,3 +25,30 @@ TOP_JUDGE_SDC        = constraints/1g/dte_top.func.sdc
 TOP_STANDIN_SDC      = constraints/1g/dte_encoder.func.sdc
 TOP_STANDIN_TREE_SDC = constraints/1g/dte_encoder.flow.sdc
 TOP_RETIRE_OUTSIDE   = 650
+
+# --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+# The kit has no 2:1 multiplexer. AO22x1 serves as one, with a spare
+# inverter on the select.
+PLACE_START          = spares
+SPARE_ISLANDS        = compare:u_lookup.d_equal*,u_lookup.d_present*,u_lookup.d_hit* \
+                       resync:u_resync.* \
+                       packet:u_packet.w_packet*,u_fifo.write_pointer* \
+                       shadow:u_shadow.* \
+                       port:u_port.*
+SPARE_MIX            = NAND2xp5_ASAP7_75t_L:8 NOR2xp33_ASAP7_75t_L:8 AOI21xp5_ASAP7_75t_L:6 \
+                       OAI21xp5_ASAP7_75t_L:6 AOI22xp5_ASAP7_75t_L:4 OAI22xp5_ASAP7_75t_L:4 \
+                       INVx2_ASAP7_75t_L:10 BUFx2_ASAP7_75t_L:6 AO22x1_ASAP7_75t_L:6 \
+                       SDFHx1_ASAP7_75t_L:10
+
+TOP_PLACE_START      = spares
+TOP_SPARE_ISLANDS    = merge:u_merge.* \
+                       registers:u_reg_clk.*,u_reg_axi.* \
+                       packer:u_packer.*,u_tbuf* \
+                       spine:u_spine.* \
+                       funnel:u_funnel.*
+TOP_SPARE_MIX        = NAND2xp5_ASAP7_75t_L:6 NOR2xp33_ASAP7_75t_L:6 AOI21xp5_ASAP7_75t_L:4 \
+                       OAI21xp5_ASAP7_75t_L:4 AOI22xp5_ASAP7_75t_L:2 OAI22xp5_ASAP7_75t_L:2 \
+                       INVx2_ASAP7_75t_L:8 BUFx2_ASAP7_75t_L:4 AO22x1_ASAP7_75t_L:4 \
+                       SDFHx1_ASAP7_75t_L:8

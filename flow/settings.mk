@@ -87,6 +87,19 @@ SCAN_VT            ?= L
 SCAN_OUT_BUFFER    ?= BUFx2_ASAP7_75t_L
 
 # --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+# An island is NAME:PATTERN[,PATTERN...] and lies at the centroid of the
+# cells whose names match. The mix is CELL:COUNT, the same in every island.
+SPARE_ISLANDS      ?=
+SPARE_MIX          ?=
+SPARE_CLOCK        ?= clk
+SPARE_TIE_CELL     ?= TIELOx1_ASAP7_75t_L
+SPARE_TIE_FANOUT   ?= 12
+SPARE_PITCH_X      ?= 2.16
+SPARE_PITCH_Y      ?= 1.08
+
+# --------------------------------------------------------------------------
 # Placement
 # --------------------------------------------------------------------------
 PLACE_DENSITY      ?= 0.60

@@ -113,6 +113,19 @@ TOP_CLOCK             ?= clk
 TOP_AXI_CLOCK         ?= axi_clk
 
 # --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+# An island is NAME:PATTERN[,PATTERN...] and lies at the centroid of the
+# cells whose names match. The mix is CELL:COUNT, the same in every island.
+# Spare flops are clocked from TOP_CLOCK.
+TOP_SPARE_ISLANDS     ?=
+TOP_SPARE_MIX         ?=
+TOP_SPARE_TIE_CELL    ?= TIELOx1_ASAP7_75t_L
+TOP_SPARE_TIE_FANOUT  ?= 12
+TOP_SPARE_PITCH_X     ?= 2.16
+TOP_SPARE_PITCH_Y     ?= 1.08
+
+# --------------------------------------------------------------------------
 # Placement
 # --------------------------------------------------------------------------
 TOP_PLACE_DENSITY    ?= 0.60
