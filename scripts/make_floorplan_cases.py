@@ -54,6 +54,7 @@ class Layout:
         self.special = []
         self.build_scan()
         self.build_enable()
+        self.build_spare()
         self.build_pins()
 
     def cut_rows(self):
@@ -95,6 +96,12 @@ class Layout:
     def build_enable(self):
         loads = [(name, "SE") for name, master, *_ in self.cells if master == FLOP]
         self.nets.append(["scan_en", [("PIN", "scan_en")] + loads])
+
+    def build_spare(self):
+        self.cells.append(["spare_compare_0", FLOP, 60000, 40500, "N"])
+        self.cells.append(["spare_tie_0", "TIELOx1_ASAP7_75t_L", 62160, 40500, "N"])
+        self.nets.append(["spare_low_0", [("spare_tie_0", "L"), ("spare_compare_0", "D"),
+                                          ("spare_compare_0", "SI"), ("spare_compare_0", "SE")]])
 
     def build_pins(self):
         self.pins.append(["ret_valid", "INPUT", track(WIDTH / 2 - 2000), HEIGHT - PIN_HALF])
@@ -187,6 +194,13 @@ def enable_missing(layout):
     net[1] = [connection for connection in net[1] if connection[0] != "chain9_flop2"]
 
 
+def spare_untied(layout):
+    net = next(entry for entry in layout.nets if entry[0] == "spare_low_0")
+    net[1] = [connection for connection in net[1] if connection != ("spare_compare_0", "SE")]
+    enable = next(entry for entry in layout.nets if entry[0] == "scan_en")
+    enable[1].append(("spare_compare_0", "SE"))
+
+
 def wire_above_top(layout):
     layout.special.append(("VDD", "M7", 320, 10000, 0, 10000, HEIGHT))
 
@@ -204,6 +218,7 @@ CASES = [
     ("long_chain.def", None, "has 3 flops, over 2", "UTIL_TARGET=0 SCAN_MAX_LENGTH=2"),
     ("enable_missing.def", enable_missing, "1 scan flops do not take scan_en", "UTIL_TARGET=0"),
     ("wire_above_top.def", wire_above_top, "wires on M7", "UTIL_TARGET=0"),
+    ("spare_untied.def", spare_untied, "spare flop spare_compare_0 has SE not tied low", "UTIL_TARGET=0"),
     ("low_utilization.def", None, "off the 54% target", "OUTLINE_FROZEN=1"),
     ("high_utilization.def", None, "is over 0.1%", "UTIL_MAX=0.1"),
 ]

@@ -172,6 +172,7 @@ def test_reset_x_missing_file(tmp_path):
     ("scan_broken_link.v", FAIL, "f0_1.QN reaches no scan flop"),
     ("scan_enable_tied.v", FAIL, "SCAN_SHIFT FAIL chain 0 bit"),
     ("scan_gate_test_off.v", FAIL, "SCAN_SHIFT FAIL chain 1 bit"),
+    ("scan_spare_untied.v", FAIL, "1 scan flops are on no chain, such as spare_compare_0"),
     ("no_such.v", FAIL, "missing"),
 ])
 def test_scan_shift(netlist, status, message, tmp_path):

@@ -31,6 +31,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 SCAN_FLOP = re.compile(r"^SDF([HL])x\w+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(CK)?INV\w*_ASAP7_75t_(R|L|SL)$")
+TIE_LOW = re.compile(r"^TIELO\w*_ASAP7_75t_(R|L|SL)$")
 BUS_BIT = re.compile(r"^(.*)\[(\d+)\]$")
 BENCH = "scan_shift_tb"
 
@@ -67,12 +68,23 @@ class Scope:
             net = self.parent[net]
         return net
 
+    def tied_low(self, net):
+        return any(pin == "L" and TIE_LOW.match(instance.master) for instance, pin in self.loads[net])
+
+    def is_spare(self, instance):
+        """A spare flop is named spare_* and has D, SI and SE tied low."""
+        if not instance.name.startswith("spare_"):
+            return False
+        pins = self.pins[instance.name]
+        return all(pin in pins and self.tied_low(pins[pin]) for pin in ("D", "SI", "SE"))
+
     def flops(self, prefix=""):
-        """Names of every scan flop in this module and below."""
+        """Names of every scan flop in this module and below, spares aside."""
         found = []
         for instance in self.module.instances:
             if SCAN_FLOP.match(instance.master):
-                found.append(prefix + instance.name)
+                if not self.is_spare(instance):
+                    found.append(prefix + instance.name)
             elif instance.master in self.modules:
                 found += scope_of(instance.master, self.modules).flops(f"{prefix}{instance.name}/")
         return found

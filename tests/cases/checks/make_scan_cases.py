@@ -16,6 +16,8 @@ CASES = [
      "Bad input, one flop of chain 0 never shifts"),
     ("scan_gate_test_off.v", ".ENA(data), .SE(scan_en)", ".ENA(data), .SE(1'b0)",
      "Bad input, clock gate of chain 1 closed in shift"),
+    ("scan_spare_untied.v", ".SE(spare_low), .SI(spare_low)", ".SE(scan_en), .SI(spare_low)",
+     "Bad input, a spare flop that scan_en reaches but no chain holds"),
 ]
 
 

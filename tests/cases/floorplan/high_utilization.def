@@ -458,7 +458,7 @@ ROW ROW_372_0 asap7sc7p5t 18900 100440 N DO 1281 BY 1 STEP 54 0 ;
 ROW ROW_373_0 asap7sc7p5t 18900 100710 FS DO 1281 BY 1 STEP 54 0 ;
 TRACKS X 12 DO 2228 STEP 48 LAYER M5 ;
 TRACKS Y 12 DO 2103 STEP 48 LAYER M4 ;
-COMPONENTS 68 ;
+COMPONENTS 70 ;
     - u_value_way0 fakeram_256x128 + FIXED ( 0 15120 ) FN ;
     - u_value_way1 fakeram_256x128 + FIXED ( 90234 15120 ) N ;
     - u_tag_way0 fakeram7_64x28 + FIXED ( 28026 84240 ) FN ;
@@ -527,6 +527,8 @@ COMPONENTS 68 ;
     - chain15_flop1 SDFHx1_ASAP7_75t_L + PLACED ( 68600 3240 ) N ;
     - chain15_flop2 SDFHx1_ASAP7_75t_L + PLACED ( 68600 3780 ) N ;
     - scan_out_buffer_15 BUFx2_ASAP7_75t_L + PLACED ( 71300 2700 ) N ;
+    - spare_compare_0 SDFHx1_ASAP7_75t_L + PLACED ( 60000 40500 ) N ;
+    - spare_tie_0 TIELOx1_ASAP7_75t_L + PLACED ( 62160 40500 ) N ;
 END COMPONENTS
 PINS 37 ;
     - ret_valid + NET ret_valid + DIRECTION INPUT + USE SIGNAL
@@ -606,7 +608,7 @@ PINS 37 ;
 END PINS
 SPECIALNETS 0 ;
 END SPECIALNETS
-NETS 81 ;
+NETS 82 ;
     - chain0_flop0_si ( PIN scan_in[0] ) ( chain0_flop0 SI ) + USE SIGNAL ;
     - chain0_flop1_si ( chain0_flop0 QN ) ( chain0_flop1 SI ) + USE SIGNAL ;
     - chain0_flop2_si ( chain0_flop1 QN ) ( chain0_flop2 SI ) + USE SIGNAL ;
@@ -688,5 +690,6 @@ NETS 81 ;
     - scan_out_buffer_15_a ( chain15_flop2 QN ) ( scan_out_buffer_15 A ) + USE SIGNAL ;
     - scan_out[15] ( scan_out_buffer_15 Y ) ( PIN scan_out[15] ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( chain0_flop0 SE ) ( chain0_flop1 SE ) ( chain0_flop2 SE ) ( chain1_flop0 SE ) ( chain1_flop1 SE ) ( chain1_flop2 SE ) ( chain2_flop0 SE ) ( chain2_flop1 SE ) ( chain2_flop2 SE ) ( chain3_flop0 SE ) ( chain3_flop1 SE ) ( chain3_flop2 SE ) ( chain4_flop0 SE ) ( chain4_flop1 SE ) ( chain4_flop2 SE ) ( chain5_flop0 SE ) ( chain5_flop1 SE ) ( chain5_flop2 SE ) ( chain6_flop0 SE ) ( chain6_flop1 SE ) ( chain6_flop2 SE ) ( chain7_flop0 SE ) ( chain7_flop1 SE ) ( chain7_flop2 SE ) ( chain8_flop0 SE ) ( chain8_flop1 SE ) ( chain8_flop2 SE ) ( chain9_flop0 SE ) ( chain9_flop1 SE ) ( chain9_flop2 SE ) ( chain10_flop0 SE ) ( chain10_flop1 SE ) ( chain10_flop2 SE ) ( chain11_flop0 SE ) ( chain11_flop1 SE ) ( chain11_flop2 SE ) ( chain12_flop0 SE ) ( chain12_flop1 SE ) ( chain12_flop2 SE ) ( chain13_flop0 SE ) ( chain13_flop1 SE ) ( chain13_flop2 SE ) ( chain14_flop0 SE ) ( chain14_flop1 SE ) ( chain14_flop2 SE ) ( chain15_flop0 SE ) ( chain15_flop1 SE ) ( chain15_flop2 SE ) + USE SIGNAL ;
+    - spare_low_0 ( spare_tie_0 L ) ( spare_compare_0 D ) ( spare_compare_0 SI ) ( spare_compare_0 SE ) + USE SIGNAL ;
 END NETS
 END DESIGN
