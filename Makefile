@@ -275,6 +275,30 @@ signoff: | build
 	done; \
 	test $$failed -eq 0
 
+# --------------------------------------------------------------------------
+# Sign-off of the 1.0 GHz grade
+# --------------------------------------------------------------------------
+# Both levels of the grade from the changed RTL to GDS, the partition's
+# sign-off and then the top's, whose levels check reads the partition's
+# run, then the project's checks on the grade's layouts. The release run:
+# make signoff-1g GRADE_SIGNOFF_FLAGS=--release
+GRADE_SIGNOFF_FLAGS ?=
+GRADE_SIGNOFF_JOBS  ?= 8
+
+.PHONY: signoff-1g
+signoff-1g: | build
+	@failed=0; \
+	$(MAKE) --no-print-directory GRADE=1g LEVEL=dte_encoder final views || failed=1; \
+	$(MAKE) --no-print-directory GRADE=1g LEVEL=dte_top final || failed=1; \
+	signoff run -j $(GRADE_SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS) signoff/dte_encoder_1g.toml \
+	    --out $(SIGNOFF_OUT)/dte_encoder_1g || failed=1; \
+	signoff run -j $(GRADE_SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS) signoff/dte_top_1g.toml \
+	    --out $(SIGNOFF_OUT)/dte_top_1g || failed=1; \
+	for step in $(GRADE_CHECKS); do \
+	    $(MAKE) --no-print-directory $$step || { failed=1; echo "==== $$step FAILED"; }; \
+	done; \
+	test $$failed -eq 0
+
 clean:
 	rm -rf $(BUILD)
 

@@ -96,16 +96,17 @@ FLAT_PARTITION_SPEF    ?= build/dte_encoder/final/dte_encoder.slow.spef
 FLAT_TOP_NETLIST       ?= build/dte_top/eco/eco.v
 FLAT_TOP_SPEF          ?= build/dte_top/eco/eco.spef
 FLAT_MODES             ?= func shift
+FLAT_SDC_DIR           ?= constraints
 
 check-flat-timing: THREADS = $(CHECK_THREADS)
 check-flat-timing:
 	$(call require,$(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) \
-	    $(CHECK_LIBS_SLOW) $(CHECK_LIBS_FAST) $(foreach mode,$(FLAT_MODES),constraints/dte_top.$(mode).sdc))
+	    $(CHECK_LIBS_SLOW) $(CHECK_LIBS_FAST) $(foreach mode,$(FLAT_MODES),$(FLAT_SDC_DIR)/dte_top.$(mode).sdc))
 	$(PYTHON) $(CHECKS)/flat_timing.py --sta "$(PNR)" \
 	    --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
 	    --partition-netlist $(FLAT_PARTITION_NETLIST) --partition-spef $(FLAT_PARTITION_SPEF) \
 	    --libs-slow $(CHECK_LIBS_SLOW) --libs-fast $(CHECK_LIBS_FAST) \
-	    $(foreach mode,$(FLAT_MODES),--mode $(mode)=constraints/dte_top.$(mode).sdc) \
+	    $(foreach mode,$(FLAT_MODES),--mode $(mode)=$(FLAT_SDC_DIR)/dte_top.$(mode).sdc) \
 	    --log-dir $(CHECK_WORK)/flat_timing
 
 # --------------------------------------------------------------------------
@@ -186,3 +187,55 @@ eco-check-inv-latency:
 	printf '%s\n' $(ECO_LANDING_FILES) > $(ECO_CHECK_WORK)/landing/files.f
 	$(CHECK_SIM) dte_tb $(ECO_CHECK_WORK)/landing/files.f +test=landing > $(ECO_CHECK_WORK)/landing/landing.log 2>&1
 	$(MAKE) --no-print-directory check-inv-latency INV_LATENCY_LOG=$(ECO_CHECK_WORK)/landing/landing.log
+
+# --------------------------------------------------------------------------
+# The 1.0 GHz grade
+# --------------------------------------------------------------------------
+# The same checks on the grade's layouts of both levels, which are built
+# from the changed RTL into build/1g
+GRADE_CHECK_WORK    = build/1g/checks
+GRADE_PARTITION_DEF = build/1g/dte_encoder/final/final.def
+GRADE_TOP_DEF       = build/1g/dte_top/eco/eco.def
+GRADE_RTL_FILES     = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/dte_top_1g.json"))["files"]))' 2>/dev/null)
+GRADE_LANDING_FILES = $(GRADE_RTL_FILES) $(wildcard rtl/models/*.sv) \
+                      $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                      $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("designs/dte_encoder_1g.json"))["bench"]["files"] if "/tb/" in f))' 2>/dev/null)
+
+GRADE_CHECKS = grade-check-slvt grade-check-reset-x grade-check-scan-shift grade-check-scan-shift-top \
+               grade-check-ir grade-check-flat-timing grade-check-inv-latency
+.PHONY: grade-checks $(GRADE_CHECKS)
+
+grade-checks: $(GRADE_CHECKS)
+
+grade-check-slvt:
+	$(MAKE) --no-print-directory check-slvt SLVT_PARTITION=$(GRADE_PARTITION_DEF) SLVT_TOP=$(GRADE_TOP_DEF)
+
+grade-check-reset-x:
+	mkdir -p $(GRADE_CHECK_WORK)
+	printf '%s\n' $(GRADE_RTL_FILES) > $(GRADE_CHECK_WORK)/reset_x_files.f
+	$(MAKE) --no-print-directory check-reset-x RESET_X_FILES=$(GRADE_CHECK_WORK)/reset_x_files.f CHECK_WORK=$(GRADE_CHECK_WORK)
+
+grade-check-scan-shift:
+	$(MAKE) --no-print-directory check-scan-shift SCAN_SHIFT_DEF=$(GRADE_PARTITION_DEF) CHECK_WORK=$(GRADE_CHECK_WORK)
+
+grade-check-scan-shift-top:
+	$(MAKE) --no-print-directory check-scan-shift SCAN_SHIFT_LEVEL=dte_top \
+	    SCAN_SHIFT_DEF="$(GRADE_TOP_DEF) $(GRADE_PARTITION_DEF)" \
+	    SCAN_SHIFT_LEFS=build/1g/dte_top/abstract/dte_encoder.lef CHECK_WORK=$(GRADE_CHECK_WORK)
+
+grade-check-ir:
+	$(MAKE) --no-print-directory check-ir IR_PARTITION_REPORT=$(SIGNOFF_OUT)/dte_encoder_1g/report.json \
+	    IR_TOP_REPORT=$(SIGNOFF_OUT)/dte_top_1g/report.json
+
+grade-check-flat-timing:
+	$(MAKE) --no-print-directory check-flat-timing CHECK_WORK=$(GRADE_CHECK_WORK) FLAT_SDC_DIR=constraints/1g \
+	    FLAT_PARTITION_NETLIST=build/1g/dte_encoder/final/final.v \
+	    FLAT_PARTITION_SPEF=build/1g/dte_encoder/final/dte_encoder.slow.spef \
+	    FLAT_TOP_NETLIST=build/1g/dte_top/eco/eco.v FLAT_TOP_SPEF=build/1g/dte_top/eco/eco.spef
+
+grade-check-inv-latency:
+	$(call require,$(GRADE_LANDING_FILES))
+	mkdir -p $(GRADE_CHECK_WORK)/landing
+	printf '%s\n' $(GRADE_LANDING_FILES) > $(GRADE_CHECK_WORK)/landing/files.f
+	$(CHECK_SIM) dte_tb $(GRADE_CHECK_WORK)/landing/files.f +test=landing > $(GRADE_CHECK_WORK)/landing/landing.log 2>&1
+	$(MAKE) --no-print-directory check-inv-latency INV_LATENCY_LOG=$(GRADE_CHECK_WORK)/landing/landing.log
