@@ -39,6 +39,11 @@ module scan_tiny (clk, scan_en, data, scan_in, scan_out, result);
   SDFHx1_ASAP7_75t_L f2_2 (.CLK(clk), .D(q2_1), .SE(scan_en), .SI(q2_1), .QN(q2_2));
   assign scan_out[2] = q2_2;
 
+  // Spare flop, tied low and on no chain
+  wire spare_low;
+  TIELOx1_ASAP7_75t_L spare_tie (.L(spare_low));
+  SDFHx1_ASAP7_75t_L spare_compare_0 (.CLK(clk), .D(spare_low), .SE(spare_low), .SI(spare_low), .QN());
+
   // Functional logic
   NAND2xp33_ASAP7_75t_L mix_gate (.A(q0_0), .B(q1_3), .Y(mix));
   INVx1_ASAP7_75t_L result_inverter (.A(q2_2), .Y(result));
