@@ -215,12 +215,67 @@ closed beyond a band of 1 um along the edge, the band is kept as drawn,
 and the wire that leaves each pin is joined to the pin, so that no pin
 lies inside an obstruction of its own layer. ``make handoff`` fails when a
 signal pin shape of either abstract overlaps an obstruction of its layer
-(``scripts/checks/abstract_pins.py``). Nothing has been routed against
-the top's abstract.
+(``scripts/checks/abstract_pins.py``). Section 5.1 gives the two checks
+that route against the top's abstract and time its Liberty flat.
 
 The following were not checked on the hand-off views themselves: the top's
-Liberty against sign-off or flat timing, a route of the cluster against
-the top's LEF, and the SDC files outside the project's own sessions.
+Liberty against sign-off, its typical view, the clock pins' own arcs
+(minimum period, pulse width and tree delay), a route of the cluster
+itself against the top's LEF, and the SDC files outside the project's own
+sessions.
+
+5.1 Checks of the Views
+-----------------------
+
+``make handoff`` checks the top's abstract and its slow and fast Liberty
+once the views are copied, and fails when either check fails.
+``make handoff-checks`` runs both alone on the views in the folder.
+
+The route check places the top's abstract, fixed, in the middle of a test
+die that is 20.160 um larger on each side, a whole number of 0.576 um
+steps so that the pins stay on their tracks. Each signal pin gets a port
+on the nearest die edge, on the pin's own layer, and a net to it. The
+router routes every net on M2 to M7, and the check fails unless every
+net has wire that reaches both of its pins and neither the router's
+report nor a second rule check of the finished wires lists a violation.
+The supply pins are not routed.
+
+The Liberty check compares each setup, hold and clock-to-output arc of the
+top's model with the same figure of both levels timed flat, from the
+hand-off's netlists, SPEF and ``func`` SDC, with the partition read under
+``u_enc0`` to ``u_enc3``. The model leaves the port drivers, the port
+budgets, the clock uncertainty and the source latency of ``axi_clk`` to
+the cluster, and the flat figures are taken without them. The setup and
+hold arcs carry the SDC's derates, but the clock-to-output arcs carry
+none, so the cluster's own timing must derate them. Each table is read at
+the transition index nearest the transition that the SDC's
+``BUFx2_ASAP7_75t_L`` gives the port, and at the SDC's 5 fF load,
+interpolated between the two load indices around it. A port with an arc
+on one side only fails.
+
+The tolerance is 5 ps. The model holds each partition as the partition's
+own model, made with an ideal ramp at every partition pin, where flat
+timing carries the top's driver and wire into the partition's gates. That
+accounts for the largest differences, on the partitions' scan inputs.
+Within the top the two agree to 1 ps.
+
+Table 8 gives the results of both checks on the hand-off views of
+run 024.
+
+.. table:: Table 8. Checks of the hand-off views (run 024)
+
+   =====================  ========================================  ====================================
+   Check                  Compared                                  Result
+   =====================  ========================================  ====================================
+   Route                  913 signal nets                           all routed to both pins, no
+                                                                    violation, 2 s
+   Liberty, slow          3,560 arcs of 712 inputs, 178 outputs     worst +4.7 ps, ``scan_in[52]`` setup
+   Liberty, fast          3,560 arcs of 712 inputs, 178 outputs     worst +3.9 ps, ``scan_in[52]`` setup
+   =====================  ========================================  ====================================
+
+The 17 inputs and 4 outputs without arcs (``scan_en``, the unused address
+bits and the tied responses) have no path to or from a register in flat
+timing either.
 
 6 Power
 =======
@@ -232,9 +287,9 @@ where the cluster's supply connects. Signals of the top use M1 to M7, and
 only M7 crosses a partition.
 
 The static IR-drop limit of 2.5% a rail is shared between the levels
-because their drops add. Table 8 gives the shares at 0.63 V.
+because their drops add. Table 9 gives the shares at 0.63 V.
 
-.. table:: Table 8. IR-drop shares
+.. table:: Table 9. IR-drop shares
 
    ==========  =======  =========  ====================================
    Level       Share    Drop (mV)  Measured from
@@ -254,10 +309,10 @@ estimates.
 7 Placements
 ============
 
-The partition is hardened once and placed four times. Table 9 gives the
+The partition is hardened once and placed four times. Table 10 gives the
 placements.
 
-.. table:: Table 9. Partition placements
+.. table:: Table 10. Partition placements
 
    ============  ==========  ===========  ===========
    Instance      Corner      Orientation  ``core_id``

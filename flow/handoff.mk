@@ -4,18 +4,27 @@
 # ==========================================================================
 # Included by the Makefile after flow/eco/top.mk and scripts/checks/checks.mk.
 # The hand-off takes the ECO layouts of both levels as they stand and
-# builds none of them, so eco-partition and eco-top run first.
+# builds none of them, so eco-partition and eco-top run first. With GRADE
+# set, it takes the grade's own layouts from build/GRADE/ instead.
 
-HANDOFF         := build/handoff
+HANDOFF         := build/$(if $(GRADE),$(GRADE)/)handoff
+HANDOFF_CHECKS  := build/$(if $(GRADE),$(GRADE)/)handoff_checks
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES   := func shift
 
 # --------------------------------------------------------------------------
 # Changed layouts
 # --------------------------------------------------------------------------
-HANDOFF_PARTITION_ECO := build/eco/$(TOP_PARTITION)
-HANDOFF_TOP_ECO       := build/eco/$(TOP_DESIGN)
-HANDOFF_TOP_LAYOUT    := $(foreach file,odb spef,$(HANDOFF_TOP_ECO)/eco/eco.$(file))
+# Release 1.0 is the ECO on the frozen layouts. A grade is built anew from
+# the changed design, and its top ends in a hold ECO of its own.
+ifeq ($(GRADE),)
+HANDOFF_PARTITION_BUILD := build/eco/$(TOP_PARTITION)
+HANDOFF_TOP_BUILD       := build/eco/$(TOP_DESIGN)
+else
+HANDOFF_PARTITION_BUILD := $(TOP_PARTITION_BUILD)
+HANDOFF_TOP_BUILD       := $(TOP_BUILD_DIR)
+endif
+HANDOFF_TOP_LAYOUT      := $(foreach file,odb spef,$(HANDOFF_TOP_BUILD)/eco/eco.$(file))
 
 handoff_require = @for file in $(1); do \
     test -s "$$file" || { echo "$@: missing or empty $$file" >&2; exit 1; }; done
@@ -25,7 +34,7 @@ handoff_require = @for file in $(1); do \
 # --------------------------------------------------------------------------
 # One session a corner, with the top's cells and the changed partition's
 # model of that corner. The slow session writes the abstract as well.
-HANDOFF_TOP_VIEWS        := $(HANDOFF_TOP_ECO)/views
+HANDOFF_TOP_VIEWS         := $(HANDOFF_TOP_BUILD)/views
 HANDOFF_TOP_LIBS_slow     = $(TOP_SLOW_LIBS)
 HANDOFF_TOP_LIBS_typical  = $(subst _SS_,_TT_,$(TOP_SLOW_LIBS))
 HANDOFF_TOP_LIBS_fast     = $(TOP_FAST_LIBS)
@@ -35,15 +44,15 @@ HANDOFF_TOP_LEF           = $(HANDOFF_TOP_VIEWS)/$(TOP_DESIGN).lef
 #   $(1) corner
 define handoff_top_view
 $(HANDOFF_TOP_VIEWS)/inputs.$(1).sha256: FORCE
-	$$(call handoff_require,$$(HANDOFF_TOP_LAYOUT) $(HANDOFF_PARTITION_ECO)/views/$(TOP_PARTITION).$(1).lib)
+	$$(call handoff_require,$$(HANDOFF_TOP_LAYOUT) $(HANDOFF_PARTITION_BUILD)/views/$(TOP_PARTITION).$(1).lib)
 	@mkdir -p $$(@D)
-	@$$(STAMP) $$@ $$(HANDOFF_TOP_LAYOUT) $(HANDOFF_PARTITION_ECO)/views/$(TOP_PARTITION).$(1).lib \
+	@$$(STAMP) $$@ $$(HANDOFF_TOP_LAYOUT) $(HANDOFF_PARTITION_BUILD)/views/$(TOP_PARTITION).$(1).lib \
 	    flow/eco/top_views.tcl $$(TOP_COMMON) $$(SDC_ALL) \
 	    --set "tool=$$(PNR_VERSION)" --set "settings=$$(TOP_SETTINGS)" --set "libraries=$$(HANDOFF_TOP_LIBS_$(1))"
 
 $(HANDOFF_TOP_VIEWS)/$(TOP_DESIGN).$(1).lib: $(HANDOFF_TOP_VIEWS)/inputs.$(1).sha256
-	TOP_BUILD_DIR=$(HANDOFF_TOP_ECO) VIEWS_DIR=$(HANDOFF_TOP_VIEWS) VIEW_CORNER=$(1) \
-	    VIEW_LIBS="$$(HANDOFF_TOP_LIBS_$(1))" VIEW_PARTITION_LIB=$(HANDOFF_PARTITION_ECO)/views/$(TOP_PARTITION).$(1).lib \
+	TOP_BUILD_DIR=$(HANDOFF_TOP_BUILD) VIEWS_DIR=$(HANDOFF_TOP_VIEWS) VIEW_CORNER=$(1) \
+	    VIEW_LIBS="$$(HANDOFF_TOP_LIBS_$(1))" VIEW_PARTITION_LIB=$(HANDOFF_PARTITION_BUILD)/views/$(TOP_PARTITION).$(1).lib \
 	    $$(PNR) flow/eco/top_views.tcl 2>&1 | tee $(HANDOFF_TOP_VIEWS)/$(1).log
 	@test -s $$@
 endef
@@ -70,35 +79,58 @@ HANDOFF_FILES     = $(call handoff_views,$(HANDOFF_PARTITION)) $(call handoff_vi
 # Each copy as TARGET=SOURCE. The top has one extraction, which goes in
 # under every corner's name.
 HANDOFF_COPIES = \
-    $(HANDOFF_PARTITION).gds=$(HANDOFF_PARTITION_ECO)/final/final.gds \
-    $(HANDOFF_PARTITION).lef=build/eco/$(TOP_DESIGN)/abstract/$(TOP_PARTITION).lef \
-    $(HANDOFF_PARTITION).v=$(HANDOFF_PARTITION_ECO)/final/final.v \
-    $(HANDOFF_PARTITION).odb=$(HANDOFF_PARTITION_ECO)/final/final.odb \
-    $(HANDOFF_PARTITION).def=$(HANDOFF_PARTITION_ECO)/final/final.def \
+    $(HANDOFF_PARTITION).gds=$(HANDOFF_PARTITION_BUILD)/final/final.gds \
+    $(HANDOFF_PARTITION).lef=$(HANDOFF_TOP_BUILD)/abstract/$(TOP_PARTITION).lef \
+    $(HANDOFF_PARTITION).v=$(HANDOFF_PARTITION_BUILD)/final/final.v \
+    $(HANDOFF_PARTITION).odb=$(HANDOFF_PARTITION_BUILD)/final/final.odb \
+    $(HANDOFF_PARTITION).def=$(HANDOFF_PARTITION_BUILD)/final/final.def \
     $(foreach corner,$(HANDOFF_CORNERS), \
-        $(HANDOFF_PARTITION).$(corner).lib=$(HANDOFF_PARTITION_ECO)/views/$(TOP_PARTITION).$(corner).lib \
-        $(HANDOFF_PARTITION).$(corner).spef=$(HANDOFF_PARTITION_ECO)/final/$(TOP_PARTITION).$(corner).spef) \
-    $(HANDOFF_TOP).gds=$(HANDOFF_TOP_ECO)/eco/eco.gds \
+        $(HANDOFF_PARTITION).$(corner).lib=$(HANDOFF_PARTITION_BUILD)/views/$(TOP_PARTITION).$(corner).lib \
+        $(HANDOFF_PARTITION).$(corner).spef=$(HANDOFF_PARTITION_BUILD)/final/$(TOP_PARTITION).$(corner).spef) \
+    $(HANDOFF_TOP).gds=$(HANDOFF_TOP_BUILD)/eco/eco.gds \
     $(HANDOFF_TOP).lef=$(HANDOFF_TOP_LEF) \
-    $(HANDOFF_TOP).v=$(HANDOFF_TOP_ECO)/eco/eco.v \
-    $(HANDOFF_TOP).odb=$(HANDOFF_TOP_ECO)/eco/eco.odb \
-    $(HANDOFF_TOP).def=$(HANDOFF_TOP_ECO)/eco/eco.def \
+    $(HANDOFF_TOP).v=$(HANDOFF_TOP_BUILD)/eco/eco.v \
+    $(HANDOFF_TOP).odb=$(HANDOFF_TOP_BUILD)/eco/eco.odb \
+    $(HANDOFF_TOP).def=$(HANDOFF_TOP_BUILD)/eco/eco.def \
     $(foreach corner,$(HANDOFF_CORNERS), \
         $(HANDOFF_TOP).$(corner).lib=$(HANDOFF_TOP_VIEWS)/$(TOP_DESIGN).$(corner).lib \
-        $(HANDOFF_TOP).$(corner).spef=$(HANDOFF_TOP_ECO)/eco/eco.spef)
+        $(HANDOFF_TOP).$(corner).spef=$(HANDOFF_TOP_BUILD)/eco/eco.spef)
 HANDOFF_SOURCES = $(foreach copy,$(HANDOFF_COPIES),$(word 2,$(subst =, ,$(copy))))
 
 # The partition's abstract is the top's own, written from the changed
 # layout. The hand-off needs the ECO's pin match, which exists only where
 # the outline and pins came out the same as the frozen ones.
-HANDOFF_PIN_MATCH = $(HANDOFF_PARTITION_ECO)/views/lef_match.txt
+ifeq ($(GRADE),)
+HANDOFF_PIN_MATCH = $(HANDOFF_PARTITION_BUILD)/views/lef_match.txt
+else
+# A grade has no frozen layout of its own. Its partition abstract is
+# matched against that of release 1.0 instead, pin order included, so the
+# release's eco-partition must have run.
+HANDOFF_PIN_MATCH   = $(HANDOFF_CHECKS)/lef_match.txt
+HANDOFF_RELEASE_LEF = build/eco/$(TOP_PARTITION)/views/$(TOP_PARTITION).lef
+HANDOFF_GRADE_LEF   = $(HANDOFF_PARTITION_BUILD)/views/$(TOP_PARTITION).lef
+handoff_pins        = sed -n 's/^ *PIN  *\([^ ]*\).*/\1/p' $(1)
 
-# Each mode's SDC with the files that it sources from constraints/ written
-# in place. The sign-off helper that gives at_mean_arrival stays an
-# outside file, sourced by its own path.
-HANDOFF_INLINE_SDC = awk 'function emit(file,  line, status) { \
+$(HANDOFF_PIN_MATCH): FORCE
+	@test -s $(HANDOFF_RELEASE_LEF) || { echo "$@: no release 1.0 partition abstract $(HANDOFF_RELEASE_LEF);" \
+	    "build it with make eco-partition (no GRADE) before the grade's hand-off" >&2; exit 1; }
+	$(call handoff_require,$(HANDOFF_GRADE_LEF))
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco/lef_match.py $(HANDOFF_RELEASE_LEF) $(HANDOFF_GRADE_LEF) | tee $@
+	@if cmp -s <($(call handoff_pins,$(HANDOFF_RELEASE_LEF))) <($(call handoff_pins,$(HANDOFF_GRADE_LEF))); then \
+	    echo "pin order matches" | tee -a $@; \
+	else \
+	    echo "$@: the pins of $(HANDOFF_GRADE_LEF) stand in another order than in $(HANDOFF_RELEASE_LEF)" >&2; exit 1; \
+	fi
+endif
+
+# Each mode's SDC with the files that it sources from its own folder
+# written in place, the grade's shared margins one folder up included.
+# The sign-off helper that gives at_mean_arrival stays an outside file,
+# sourced by its own path.
+HANDOFF_INLINE_SDC = awk -v folder=$(SDC_DIR) 'function emit(file,  line, status) { \
         while ((status = (getline line < file)) > 0) { \
-            if (line ~ /^source \$$constraints\//) { sub(/^source \$$constraints\//, "constraints/", line); emit(line); } \
+            if (line ~ /^source \$$constraints\//) { sub(/^source \$$constraints\//, folder "/", line); emit(line); } \
             else print line; \
         } \
         if (status < 0) { print "cannot read " file > "/dev/stderr"; exit 1; } \
@@ -106,6 +138,7 @@ HANDOFF_INLINE_SDC = awk 'function emit(file,  line, status) { \
     } \
     BEGIN { emit(ARGV[1]); }'
 
+HANDOFF_TITLE = Scoria-DTE hand-off views with periodic resynchronization
 HANDOFF_NOTES = \
     --note '*.slow.*=SS 0.63 V 100 C' --note '*.typical.*=TT' --note '*.fast.*=FF' \
     --note '*.spef=extracted with the one set of RC rules of the kit' \
@@ -113,12 +146,25 @@ HANDOFF_NOTES = \
     --note '$(TOP_DESIGN)/*.lib=partitions timed with the $(TOP_PARTITION) model of the same corner' \
     --note '$(TOP_DESIGN)/*.gds=partitions merged, SRAM macros as empty cells' \
     --note '$(TOP_PARTITION)/*.gds=SRAM macros as empty cells' \
-    --note '$(TOP_PARTITION)/*.lef=abstract of the partition that the top routes against' \
+    --note '$(TOP_PARTITION)/*.lef=abstract of the partition that the top routes against'
+
+ifeq ($(GRADE),)
+HANDOFF_NOTES += \
     --note '$(TOP_DESIGN)/*.lef=abstract of the ECO database, each layer closed past a 1 um edge band' \
     --note '*.sdc=sourced project files written in place' \
     --note '*.odb=ECO database of the router' --note '*.def=ECO database as DEF'
+else
+HANDOFF_TITLE := $(HANDOFF_TITLE), 1.0 GHz grade
+HANDOFF_NOTES += \
+    --note '$(TOP_DESIGN)/*.lef=abstract of the database after the hold ECO, each layer closed past a 1 um edge band' \
+    --note '*.sdc=sourced project files written in place' \
+    --note '*.sdc=1.0 GHz grade, clk 1,000 ps and axi_clk 2,000 ps' \
+    --note '$(TOP_PARTITION)/*.odb=final database of the router' --note '$(TOP_PARTITION)/*.def=final database as DEF' \
+    --note '$(TOP_DESIGN)/*.odb=database of the router after the hold ECO' \
+    --note '$(TOP_DESIGN)/*.def=database after the hold ECO as DEF'
+endif
 
-$(HANDOFF)/inputs.sha256: $(HANDOFF_TOP_LIBERTY) $(HANDOFF_TOP_LEF) FORCE
+$(HANDOFF)/inputs.sha256: $(HANDOFF_TOP_LIBERTY) $(HANDOFF_TOP_LEF) $(if $(GRADE),$(HANDOFF_PIN_MATCH)) FORCE
 	$(call handoff_require,$(HANDOFF_SOURCES) $(HANDOFF_PIN_MATCH))
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $(HANDOFF_SOURCES) $(HANDOFF_PIN_MATCH) $(SDC_ALL) flow/handoff.mk scripts/handoff/manifest.py \
@@ -132,21 +178,73 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF)/inputs.sha256
 	done
 	@for level in $(TOP_PARTITION) $(TOP_DESIGN); do \
 	    for mode in $(HANDOFF_MODES); do \
-	        echo "constraints/$$level.$$mode.sdc, sourced files in place, to $(HANDOFF)/$$level/$$level.$$mode.sdc"; \
-	        $(HANDOFF_INLINE_SDC) constraints/$$level.$$mode.sdc > $(HANDOFF)/$$level/$$level.$$mode.sdc || exit 1; \
+	        echo "$(SDC_DIR)/$$level.$$mode.sdc, sourced files in place, to $(HANDOFF)/$$level/$$level.$$mode.sdc"; \
+	        $(HANDOFF_INLINE_SDC) $(SDC_DIR)/$$level.$$mode.sdc > $(HANDOFF)/$$level/$$level.$$mode.sdc || exit 1; \
 	    done; \
 	done
 	$(PYTHON) scripts/checks/abstract_pins.py $(HANDOFF_PARTITION).lef $(HANDOFF_TOP).lef
 	$(PYTHON) scripts/handoff/manifest.py --root $(HANDOFF) --out $@ \
-	    --title "Scoria-DTE hand-off views with periodic resynchronization" $(HANDOFF_NOTES) $(HANDOFF_FILES)
+	    --title "$(HANDOFF_TITLE)" $(HANDOFF_NOTES) $(HANDOFF_FILES)
+
+# --------------------------------------------------------------------------
+# Checks of the views
+# --------------------------------------------------------------------------
+# Both read the copies in the hand-off folder. The route check takes the
+# top's abstract with the technology LEF alone. The Liberty check times
+# both levels flat from the hand-off's netlists, SPEF and SDC.
+HANDOFF_ROUTE_TRACKS  = $(TOP_PLATFORM_DIR)/openRoad/make_tracks.tcl
+HANDOFF_ROUTE         = $(PYTHON) scripts/handoff/abstract_route.py --tech $(TOP_TECH_LEF) \
+                        --tracks $(HANDOFF_ROUTE_TRACKS) --pnr "$(PNR)" \
+                        --layers $(TOP_ROUTING_LAYER_MIN)-$(TOP_ROUTING_LAYER_MAX)
+HANDOFF_ROUTE_SOURCES = scripts/handoff/abstract_route.py scripts/handoff/abstract_route.tcl flow/handoff.mk
+
+HANDOFF_LIBERTY_CORNERS  := slow fast
+HANDOFF_FLAT_LIBS_slow    = $(CHECK_LIBS_SLOW)
+HANDOFF_FLAT_LIBS_fast    = $(CHECK_LIBS_FAST)
+HANDOFF_LIBERTY_SOURCES   = scripts/handoff/liberty_flat.py scripts/handoff/liberty_flat.tcl flow/handoff.mk
+# The load that the top's SDC puts on every output, in fF
+HANDOFF_OUTPUT_LOAD      := 5
+# The top's model holds each partition as the partition's own model, made
+# with an ideal ramp at every partition pin, where flat timing carries the
+# top's driver and wire into the partition's gates. That gave the largest
+# differences on the views of run 024, up to 4.7 ps on the partitions'
+# scan inputs. Within the top the two agree to 1 ps.
+HANDOFF_LIBERTY_TOLERANCE := 5
+
+#   $(1) Liberty view   $(2) corner   $(3) folder of the sessions
+handoff_liberty = $(PYTHON) scripts/handoff/liberty_flat.py $(1) --corner $(2) --libs $(HANDOFF_FLAT_LIBS_$(2)) \
+    --sdc $(HANDOFF_TOP).func.sdc --pnr "$(PNR)" --top $(TOP_DESIGN) \
+    --instances $(TOP_PARTITION_NORTH) $(TOP_PARTITION_SOUTH) \
+    --top-netlist $(HANDOFF_TOP).v --top-spef $(HANDOFF_TOP).$(2).spef \
+    --partition-netlist $(HANDOFF_PARTITION).v --partition-spef $(HANDOFF_PARTITION).$(2).spef \
+    --load $(HANDOFF_OUTPUT_LOAD) --tolerance $(HANDOFF_LIBERTY_TOLERANCE) --work $(3)
+
+HANDOFF_CHECK_REPORTS = $(HANDOFF_CHECKS)/abstract_route.txt \
+                        $(foreach corner,$(HANDOFF_LIBERTY_CORNERS),$(HANDOFF_CHECKS)/liberty_$(corner).txt)
+
+$(HANDOFF_CHECK_REPORTS): THREADS = $(CHECK_THREADS)
+
+$(HANDOFF_CHECKS)/abstract_route.txt: $(HANDOFF_TOP).lef $(HANDOFF_ROUTE_SOURCES)
+	@mkdir -p $(@D)
+	$(HANDOFF_ROUTE) $< --work $(HANDOFF_CHECKS)/abstract_route | tee $@
+
+$(HANDOFF_CHECKS)/liberty_%.txt: $(HANDOFF_TOP).%.lib $(HANDOFF_TOP).%.spef $(HANDOFF_PARTITION).%.spef \
+                                 $(HANDOFF_TOP).v $(HANDOFF_PARTITION).v $(HANDOFF_TOP).func.sdc \
+                                 $(HANDOFF_LIBERTY_SOURCES)
+	@mkdir -p $(@D)
+	$(call handoff_liberty,$<,$*,$(HANDOFF_CHECKS)/liberty_$*) | tee $@
 
 # --------------------------------------------------------------------------
 # Entry points
 # --------------------------------------------------------------------------
-.PHONY: handoff test-handoff-manifest
+.PHONY: handoff handoff-checks test-handoff-manifest test-handoff-route test-handoff-liberty
 
 handoff: $(HANDOFF)/MANIFEST.txt
 	$(call handoff_require,$(HANDOFF_FILES))
+	$(MAKE) --no-print-directory handoff-checks
+
+# The checks alone, on the views that the hand-off folder holds
+handoff-checks: $(HANDOFF_CHECK_REPORTS)
 
 # The manifest must refuse a missing file and an empty one, and write
 # nothing for either
@@ -166,3 +264,55 @@ test-handoff-manifest:
 	done
 	$(PYTHON) scripts/handoff/manifest.py --root $(HANDOFF_TEST) --out $(HANDOFF_TEST)/MANIFEST.txt $(HANDOFF_TEST)/good.v
 	grep -q "^good.v  *5  *$$(sha256sum $(HANDOFF_TEST)/good.v | cut -c1-64)" $(HANDOFF_TEST)/MANIFEST.txt
+
+# The route check must pass a small abstract and fail the same abstract
+# with one pin closed in an obstruction, for a violation on that pin's
+# net and no other.
+HANDOFF_ROUTE_TEST = build/handoff_route_test
+
+test-handoff-route: THREADS = $(CHECK_THREADS)
+test-handoff-route:
+	rm -rf $(HANDOFF_ROUTE_TEST)
+	$(HANDOFF_ROUTE) tests/cases/handoff/abstract_open.lef --work $(HANDOFF_ROUTE_TEST)/open
+	status=0; $(HANDOFF_ROUTE) tests/cases/handoff/abstract_closed.lef --work $(HANDOFF_ROUTE_TEST)/closed \
+	    > $(HANDOFF_ROUTE_TEST)/closed.txt || status=$$?; \
+	cat $(HANDOFF_ROUTE_TEST)/closed.txt; \
+	test $$status -eq 1 || { echo "route check exited $$status on a closed pin, not 1" >&2; exit 1; }; \
+	grep -Eq '^  router: .*net:ack[ ;]' $(HANDOFF_ROUTE_TEST)/closed.txt \
+	    || { echo "route check gave no violation on net ack" >&2; exit 1; }; \
+	if grep -E '^  (net |router: |recheck: )' $(HANDOFF_ROUTE_TEST)/closed.txt | grep -Evq 'net:ack[ ;]'; then \
+	    echo "route check faulted a net other than ack" >&2; exit 1; \
+	fi
+
+# The Liberty check must fail a copy of the hand-off's slow view with one
+# arc shifted past the tolerance, for that arc alone, and a copy with one
+# arc left out, for that arc alone. Both copies are made here.
+HANDOFF_LIBERTY_TEST  = build/handoff_liberty_test
+HANDOFF_LIBERTY_SHIFT = $(shell awk 'BEGIN { print 2 * $(HANDOFF_LIBERTY_TOLERANCE) }')
+
+test-handoff-liberty: THREADS = $(CHECK_THREADS)
+test-handoff-liberty:
+	$(call handoff_require,$(HANDOFF_TOP).slow.lib $(HANDOFF_TOP).slow.spef $(HANDOFF_PARTITION).slow.spef \
+	    $(HANDOFF_TOP).v $(HANDOFF_PARTITION).v $(HANDOFF_TOP).func.sdc)
+	rm -rf $(HANDOFF_LIBERTY_TEST)
+	mkdir -p $(HANDOFF_LIBERTY_TEST)
+	$(PYTHON) scripts/handoff/shift_arc.py $(HANDOFF_TOP).slow.lib --out $(HANDOFF_LIBERTY_TEST)/shifted.lib \
+	    --pin fnl_ready --related clk --type setup_rising --shift fall_constraint $(HANDOFF_LIBERTY_SHIFT)
+	$(PYTHON) scripts/handoff/shift_arc.py $(HANDOFF_TOP).slow.lib --out $(HANDOFF_LIBERTY_TEST)/dropped.lib \
+	    --pin s_axi_wvalid --related axi_clk --type hold_rising --drop
+	for case in shifted dropped; do \
+	    status=0; \
+	    $(call handoff_liberty,$(HANDOFF_LIBERTY_TEST)/$$case.lib,slow,$(HANDOFF_LIBERTY_TEST)/$$case) \
+	        > $(HANDOFF_LIBERTY_TEST)/$$case.txt || status=$$?; \
+	    cat $(HANDOFF_LIBERTY_TEST)/$$case.txt; \
+	    test $$status -eq 1 || { echo "Liberty check exited $$status on the $$case view, not 1" >&2; exit 1; }; \
+	done
+	test $$(grep -c ' over$$' $(HANDOFF_LIBERTY_TEST)/shifted.txt) -eq 1
+	grep -Eq '^  fnl_ready +setup fall clk .* over$$' $(HANDOFF_LIBERTY_TEST)/shifted.txt
+	! grep -q ' only: ' $(HANDOFF_LIBERTY_TEST)/shifted.txt
+	test $$(grep -c ' only: ' $(HANDOFF_LIBERTY_TEST)/dropped.txt) -eq 2
+	grep -q '^  flat only: s_axi_wvalid axi_clk hold rise$$' $(HANDOFF_LIBERTY_TEST)/dropped.txt
+	grep -q '^  flat only: s_axi_wvalid axi_clk hold fall$$' $(HANDOFF_LIBERTY_TEST)/dropped.txt
+	! grep -q ' over$$' $(HANDOFF_LIBERTY_TEST)/dropped.txt
+
+CI_TARGETS += test-handoff-route
