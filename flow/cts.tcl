@@ -179,10 +179,6 @@ estimate_parasitics -placement
 # through the groups of its west half and back south through the rest,
 # through each group from flop to nearest flop.
 proc is_scan_flop {inst} {
-    # Spare flops stay off the chains
-    if {[string match spare_* [$inst getName]]} {
-        return 0
-    }
     return [string match $::env(SCAN_FLOP)* [[$inst getMaster] getName]]
 }
 

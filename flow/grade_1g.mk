@@ -52,3 +52,11 @@ TOP_SPARE_MIX        = NAND2xp5_ASAP7_75t_L:6 NOR2xp33_ASAP7_75t_L:6 AOI21xp5_AS
                        OAI21xp5_ASAP7_75t_L:4 AOI22xp5_ASAP7_75t_L:2 OAI22xp5_ASAP7_75t_L:2 \
                        INVx2_ASAP7_75t_L:8 BUFx2_ASAP7_75t_L:4 AO22x1_ASAP7_75t_L:4 \
                        SDFHx1_ASAP7_75t_L:8
+
+# --------------------------------------------------------------------------
+# Hold margin
+# --------------------------------------------------------------------------
+# Every end must keep 5 ps of hold slack beyond the uncertainty at the
+# fast corner. The partition's repair after the tree aims at 14 ps, since
+# the routed wires took 4.6 ps of its first aim of 10 ps (run 026).
+HOLD_MARGIN          = 14

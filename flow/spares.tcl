@@ -60,6 +60,11 @@ foreach {master count} $mix {
             error "spare flops need the clock $::env(SPARE_CLOCK), which has no net"
         }
         set clock_net [$port getNet]
+        set port [[block] findBTerm $::env(SCAN_ENABLE)]
+        if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+            error "spare flops need the scan enable $::env(SCAN_ENABLE), which has no net"
+        }
+        set enable_net [$port getNet]
     }
 }
 
@@ -201,8 +206,12 @@ dict for {island patterns} $islands {
         }
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
+        # A spare flop joins the scan chains when they are stitched again
+        # by leaf after the tree, so its SE takes the scan enable and its
+        # SI stays open until then. Only D is tied.
         if {[clock_pin $master] ne ""} {
             [$inst findITerm [clock_pin $master]] connect $clock_net
+            [$inst findITerm SE] connect $enable_net
         }
         lappend spares [list $inst $x $y]
         set radius [expr {max($radius, $distance)}]
@@ -215,7 +224,7 @@ dict for {island patterns} $islands {
     foreach spare [lsort -integer -index 2 [lsort -integer -index 1 $spares]] {
         set inst [lindex $spare 0]
         foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+            if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL" && [[$iterm getMTerm] getName] ne "SI"} {
                 lappend pins [list $iterm [lindex $spare 1] [lindex $spare 2]]
             }
         }
@@ -259,6 +268,68 @@ dict for {island patterns} $islands {
     lappend lines [list $island $members [microns [expr {round($centre_x)}]] [microns [expr {round($centre_y)}]] \
         [microns [expr {round($radius)}]] [llength $spares] $ties $counts]
 }
+
+# --------------------------------------------------------------------------
+# Spare flops into the chains
+# --------------------------------------------------------------------------
+# Each spare flop goes into the chain behind the nearest chained flop, so
+# that every flop is scanned from the legal placement on. The stitch by
+# leaf after the tree then orders it among its leaf group.
+proc chain_successor {flop} {
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match $::env(SCAN_FLOP)* [[$load getMaster] getName]]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+set chained {}
+foreach inst [[block] getInsts] {
+    if {![string match $::env(SCAN_FLOP)* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+        continue
+    }
+    if {[chain_successor $inst] ne ""} {
+        set box [$inst getBBox]
+        lappend chained [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+
+set inserted 0
+foreach inst [[block] getInsts] {
+    if {![string match spare_* [$inst getName]] || [clock_pin [$inst getMaster]] eq ""} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set best 0
+    foreach entry $chained {
+        lassign $entry flop flop_x flop_y
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $flop
+            set best $distance
+        }
+    }
+    if {$nearest eq ""} {
+        error "no chained flop for [$inst getName]"
+    }
+    set successor [chain_successor $nearest]
+    $successor disconnect
+    [$inst findITerm SI] connect [[$nearest findITerm QN] getNet]
+    set net [odb::dbNet_create [block] "[$inst getName]_scan_QN"]
+    [$inst findITerm QN] connect $net
+    $successor connect $net
+    incr inserted
+}
+puts "spare flops into chains: $inserted"
 
 connect_supplies
 

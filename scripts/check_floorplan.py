@@ -208,19 +208,17 @@ class Checker:
                 pins_of.setdefault(instance, {})[pin] = net
         loads = self.design.nets
 
-        # Spare flops stay off the chains, with D, SI and SE tied low
+        # A spare flop may stay off the chains only with D, SI and SE tied
+        # low. Any other spare flop is checked as every scan flop is.
         tied_low = {net for net, connections in loads.items()
                     if any(pin == "L" and instance in self.design.components
                            and self.design.components[instance].master.startswith("TIELO")
                            for instance, pin in connections)}
-        spares = sorted(name for name in scan_flops if name.startswith("spare_"))
-        for name in spares:
-            loose = [pin for pin in ("D", "SI", "SE") if pins_of.get(name, {}).get(pin) not in tied_low]
-            if loose:
-                self.fail(f"spare flop {name} has {', '.join(loose)} not tied low")
-        scan_flops -= set(spares)
-        if spares:
-            self.notes.append(f"scan: {len(spares)} spare flops off the chains")
+        idle = {name for name in scan_flops if name.startswith("spare_")
+                and all(pins_of.get(name, {}).get(pin) in tied_low for pin in ("D", "SI", "SE"))}
+        scan_flops -= idle
+        if idle:
+            self.notes.append(f"scan: {len(idle)} spare flops tied off the chains")
 
         def follow(net, depth=0):
             """Next scan flop, or the scan output port, reached from a net

@@ -218,7 +218,7 @@ CASES = [
     ("long_chain.def", None, "has 3 flops, over 2", "UTIL_TARGET=0 SCAN_MAX_LENGTH=2"),
     ("enable_missing.def", enable_missing, "1 scan flops do not take scan_en", "UTIL_TARGET=0"),
     ("wire_above_top.def", wire_above_top, "wires on M7", "UTIL_TARGET=0"),
-    ("spare_untied.def", spare_untied, "spare flop spare_compare_0 has SE not tied low", "UTIL_TARGET=0"),
+    ("spare_untied.def", spare_untied, "1 scan flops are in no chain, such as spare_compare_0", "UTIL_TARGET=0"),
     ("low_utilization.def", None, "off the 54% target", "OUTLINE_FROZEN=1"),
     ("high_utilization.def", None, "is over 0.1%", "UTIL_MAX=0.1"),
 ]

@@ -7,10 +7,6 @@
 # Cells and pins
 # --------------------------------------------------------------------------
 proc is_scan_flop {inst} {
-    # Spare flops stay off the chains
-    if {[string match spare_* [$inst getName]]} {
-        return 0
-    }
     return [string match $::env(TOP_SCAN_FLOP)* [[$inst getMaster] getName]]
 }
 
