@@ -60,3 +60,18 @@ TOP_SPARE_MIX        = NAND2xp5_ASAP7_75t_L:6 NOR2xp33_ASAP7_75t_L:6 AOI21xp5_AS
 # fast corner. The partition's repair after the tree aims at 14 ps, since
 # the routed wires took 4.6 ps of its first aim of 10 ps (run 026).
 HOLD_MARGIN          = 14
+# The top's hold ECO pads to 8 ps, because sign-off's extraction read up
+# to 3 ps less hold than the flow's own on the top of release 1.0.
+TOP_ECO_HOLD_MARGIN  = 8
+
+# --------------------------------------------------------------------------
+# Partition lag
+# --------------------------------------------------------------------------
+# The partitions are clocked 20 ps after the top's registers. At 40 ps the
+# retirement inputs missed setup flat by 22.8 ps and took 1,280 hold cells
+# at the ports; at 0 ps the top's own view missed setup by 1.2 ps and the
+# partitions' outputs took 473 hold cells into the spine (run 028). The
+# hold ECO holds the outputs 10 ps stricter, release 1.0's 30 ps less the
+# 20 ps by which the lag is shorter.
+TOP_TRUNK_PARTITION_LAG = 20
+TOP_ECO_OUTPUT_HOLD  = 10

@@ -150,7 +150,17 @@ set added 0
 # pin are kept as placed, so those ends are padded on the port's own net.
 proc padding_target {name pin} {
     if {[string first / $name] < 0} {
-        return [list -net [get_nets -of_objects $pin]]
+        # An output port whose buffer is kept as placed is padded ahead
+        # of that buffer
+        set net [get_nets -of_objects $pin]
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            set cell [get_cells -of_objects $driver]
+            set input [get_pins -quiet [get_full_name $cell]/A]
+            if {[[sta::sta_to_db_inst $cell] isDoNotTouch] && $input ne ""} {
+                return [list -net [get_nets -of_objects $input]]
+            }
+        }
+        return [list -net $net]
     }
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq "" || ![[sta::sta_to_db_net $net] isDoNotTouch]} {
