@@ -582,3 +582,128 @@ Table 4 lists the findings.
 The fixes of Table 4 are in the specification, in "Scoria-DTE Ports and
 Registers" and in the Murphi and reference models, and none of them
 changes the RTL of the change.
+
+5 Review of the 1.0 GHz Grade
+=============================
+
+The plan of the 1.0 GHz grade (Section 12 of the specification) was
+checked in the same way against the grade's targets, with the figures of
+runs 019, 021, 024 and 025 and the kit's Liberty at the slow and fast
+corners (20 ps input slew, 1.5 fF load). Table 5 lists the findings.
+
+.. list-table:: Table 5. Findings on the 1.0 GHz grade
+   :header-rows: 1
+   :widths: 8 9 35 30 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - GR-1
+     - serious
+     - Table 34 has no row for hold. A retirement input has a minimum
+       delay of 0 at the top's port, and the partitions' registers are
+       clocked 40 ps after the top's at the fast corner (Section 8.3), so
+       the top's own timing needs 40 ps from port to partition pin there,
+       less any hold slack that the partition leaves at its pins. The
+       kit's BUFx2 and hold buffers are 1.69 to 1.86 times slower at the
+       slow corner, so that path takes 68 to 74 ps before derates, port
+       buffer included, against the top's 50 ps. The lag returns this to
+       setup only in the top's own timing, because the flat check counts
+       the 650 ps from a partition register (run 021). On the worst end of
+       run 025 the top spends 127.1 ps (29.2 ps port buffer, 96.1 ps of
+       hold cells) and the partition 147.3 ps (a 40.1 ps input buffer and
+       107.2 ps of hold cells). Flat, the same path misses setup by 33.9
+       ps at the slow corner and meets hold by 51.9 ps at the fast one. It
+       had 5.1 ps at 1,111 ps, and the grade takes 389 - 350 = 39 ps from
+       it.
+     - The partitions' lag is shortened to 20 ps, and the hold it covered
+       is padded on the partition-to-spine paths, which have 500 ps a
+       side. Laid out at 0, 20 and 40 ps, the top took 514, 557 and 1,280
+       hold cells at the ports and met flat setup by 35.0, 29.6 and -22.8
+       ps (run 028). Table 36 puts the lag first for this class, and
+       Section 12.6 of the specification gives the choice.
+     - flat timing of both levels, setup at the slow corner and hold at
+       the fast corner on every retirement input; hold of the top at the
+       fast corner in sign-off; the top's hold cells by class in the run
+       that sets the lag
+   * - GR-2
+     - serious
+     - The retirement inputs also end at the top's own stall and reserved
+       counters (ret1_valid into u_reg_clk.reserved[1]). The top's own
+       timing counts their 650 ps from its own registers and the flat
+       check from a partition register clocked about 40 ps later (run
+       021), so these ends show about 40 ps more slack in the top's own
+       timing than flat. The top's layout repairs setup in its own timing
+       only, and its hold ECO alone uses the flat reference. In run 025
+       five of these ends fail flat by up to 18.3 ps, and Vt and sizing
+       judged in the top's own timing would not reach them.
+     - With the lag at 20 ps the flat reference lies within 2 ps of the
+       top's own at the fast corner (253.9 against 255.9 ps), so the two
+       views count these ends alike, and flat setup is met by 29.6 ps
+       (run 028). The layout keeps judging setup in its own view.
+     - flat timing of both levels on the retirement inputs into
+       u_reg_clk, beside the top's own timing of the same ends
+   * - GR-3
+     - minor
+     - Section 9.1 splits the ret_ready output as it splits the input, but
+       the lag works the other way on it. A partition that meets its
+       700 ps output budget, counted from its own registers, may drive
+       ret_ready up to 300 + 40 = 340 ps after the top's registers. The
+       top's own timing wants it at the port 350 ps after them, which
+       leaves 10 ps for the port buffer and wire, while the BUFx2 port
+       buffer alone takes 24.6 ps at the slow corner. No end fails yet,
+       because the ret_ready flop and its buffer use far less than 300 ps.
+     - The lag is shortened to 20 ps (GR-1), which leaves 30 ps for the
+       port buffer and wire. Section 12.6 of the specification follows the
+       output path.
+     - port budget of ret_ready in the partition's sign-off; setup of
+       retK_ready in the top's sign-off with the partition's views
+   * - GR-4
+     - minor
+     - The grade's flow adds spare cells that Section 12 never names. Each
+       level gets five islands, 340 cells and 75 tie cells in the
+       partition and 240 cells and 50 tie cells at the top, 1,950 cells in
+       the cluster (1.7% at each level). Among them are 240 SDFHx1 flops,
+       clocked by clk with D, SI and SE tied low and on no chain, while
+       Section 7 stitches every flop into a chain and the requirements ask
+       for full scan (Clocks and modes). The scan shift check leaves out
+       every tied flop named as a spare. The register island clocks its
+       spare flops from clk, so none of them serves the axi_clk register
+       unit.
+     - Section 12.4 of the specification gives the islands, the mix and
+       the counts. Every spare flop now takes scan_en and is stitched into
+       a chain, with only D tied, so the design stays full scan. A fix in
+       the axi_clk unit moves a spare flop's clock pin to an axi_clk leaf
+       net, a change in metal alone. The spare cells are counted in the
+       utilization and the SLVT share.
+     - scan shift check on the grade's layouts of both levels, with the
+       spare flops counted apart; utilization and SLVT share with the
+       spare cells included
+   * - GR-5
+     - minor
+     - "Scoria-DTE Integration Notes" give only the figures of release
+       1.0 (Sections 2 and 3): clk at 1.111 ns, axi_clk at 2.222 ns,
+       722 ps on the retirement ports, 445 ps on the funnel, 1,111 ps on
+       the register port, 555 ps on rst_n and 772 ps at the partition's
+       retirement pins. A cluster that takes the 722 ps of the notes
+       leaves the grade 278 ps of its 1,000 ps cycle, 72 ps less than the
+       350 ps that Table 34 assumes.
+     - The integration notes give the grade's clocks and budgets beside
+       those of release 1.0, and name the grade's hand-off views.
+     - hand-off of the grade, its SDC files against Tables 4 and 5 of
+       the notes
+
+Static IR drop gave no finding. With all of run 024's power taken as
+dynamic and scaled by 1,111/1,000, the drops are 0.62% in the partition
+and 0.94% at the top, 1.57% added, against 1.0%, 1.5% and 2.5%. Leakage
+does not change this, because even 25% of the cells in SLVT adds well
+under 0.1 mW a level at the typical corner, and each spare flop adds
+about 1 uW of clock power. The SLVT share, the invalidation latency, the
+load rate at N = 13, the shift mode at 10 ns and the reset distribution
+gave no finding either. The register writes from axi_clk to clk carry
+hold cells for the 40 ps either way between the clock ports, but the
+64.8 ps of hold slack on the packet counter's cells (run 025) is worth
+about 110 ps at the slow corner, more than the 68.9 ps that the counter
+needs.

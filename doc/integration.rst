@@ -139,6 +139,46 @@ all four placements because the inner edge faces the spine in both rows.
    ``scan_*`` (mode ``shift``)                         5,000
    ==================================================  ====================
 
+3.1 The 1.0 GHz Grade
+---------------------
+
+The 1.0 GHz grade is the same block with ``clk`` at 1.000 ns and
+``axi_clk`` at 2.000 ns, with the same outline, pins, pin order, partition
+placements and 40 ps allowed between the two clock ports. Every port keeps
+its share of the period. A cluster that takes the grade must keep the
+budgets of Table 6 at the top's ports, which are tighter than those of
+Table 4 in every row, and the partition is hardened against those of
+Table 7.
+
+.. table:: Table 6. Top port budgets of the 1.0 GHz grade
+
+   ===============  =========  ==================  ========================
+   Ports            Clock      Outside (ps)        Inside the block (ps)
+   ===============  =========  ==================  ========================
+   ``retK_*``       clk        650                 350
+   ``fnl_*``        clk        400                 600
+   ``s_axi_*``      axi_clk    1,000               1,000
+   ``rst_n``        clk        500 (input)         500
+   ``axi_rst_n``    axi_clk    1,000 (input)       1,000
+   ``scan_*``       clk        500                 500
+   ===============  =========  ==================  ========================
+
+.. table:: Table 7. Partition port budgets of the 1.0 GHz grade
+
+   ==================================================  ====================
+   Ports                                               Outside (ps)
+   ==================================================  ====================
+   ``ret_*`` inputs and ``ret_ready``                  700
+   ``pkt_*``, ``inv_tx_*``, ``inv_rx_*``, ``cfg_*``    500
+   ``rst_n``, ``core_id``                              500
+   ``scan_*`` (mode ``func``)                          500
+   ``scan_*`` (mode ``shift``)                         5,000
+   ==================================================  ====================
+
+The mode ``shift`` is the same in both grades. The grade's constraints are
+``constraints/1g/``, and ``make handoff GRADE=1g`` packs its views into
+``build/1g/handoff`` as Section 5 describes for release 1.0.
+
 4 Scan
 ======
 
@@ -156,9 +196,9 @@ net once each level's clock tree stands, so the RTL and the synthesized
 netlist have their scan outputs tied low. The resynchronization ECO adds
 24 flops to partition chain 10, which then holds 546 flops.
 
-Table 6 gives the 72 chains of the top.
+Table 8 gives the 72 chains of the top.
 
-.. table:: Table 6. Scan chains of dte_top
+.. table:: Table 8. Scan chains of dte_top
 
    ========================  ==========================  =========
    Chains                    Flops                       Clock
@@ -178,12 +218,12 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 
 The block is handed off as the design with the periodic resynchronization
 of the later change, built as an ECO on the frozen layouts of both levels.
-``make handoff`` packs the views of Table 7 into ``build/handoff``, one
+``make handoff`` packs the views of Table 9 into ``build/handoff``, one
 folder a level, after ``make signoff`` has built them, and writes
 ``build/handoff/MANIFEST.txt`` with each file's size, sha256 and the commit
 it was built from. None of these files is committed.
 
-.. table:: Table 7. Hand-off views
+.. table:: Table 9. Hand-off views
 
    ===========================  ==============================================  ==============================================
    View                         ``dte_encoder/``                                ``dte_top/``
@@ -259,10 +299,10 @@ timing carries the top's driver and wire into the partition's gates. That
 accounts for the largest differences, on the partitions' scan inputs.
 Within the top the two agree to 1 ps.
 
-Table 8 gives the results of both checks on the hand-off views of
+Table 10 gives the results of both checks on the hand-off views of
 run 024.
 
-.. table:: Table 8. Checks of the hand-off views (run 024)
+.. table:: Table 10. Checks of the hand-off views (run 024)
 
    =====================  ========================================  ====================================
    Check                  Compared                                  Result
@@ -287,9 +327,9 @@ where the cluster's supply connects. Signals of the top use M1 to M7, and
 only M7 crosses a partition.
 
 The static IR-drop limit of 2.5% a rail is shared between the levels
-because their drops add. Table 9 gives the shares at 0.63 V.
+because their drops add. Table 11 gives the shares at 0.63 V.
 
-.. table:: Table 9. IR-drop shares
+.. table:: Table 11. IR-drop shares
 
    ==========  =======  =========  ====================================
    Level       Share    Drop (mV)  Measured from
@@ -309,10 +349,10 @@ estimates.
 7 Placements
 ============
 
-The partition is hardened once and placed four times. Table 10 gives the
+The partition is hardened once and placed four times. Table 12 gives the
 placements.
 
-.. table:: Table 10. Partition placements
+.. table:: Table 12. Partition placements
 
    ============  ==========  ===========  ===========
    Instance      Corner      Orientation  ``core_id``

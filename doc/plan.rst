@@ -1830,13 +1830,15 @@ each class and the picoseconds it needs, its worst slack negated.
    Class                      Needed  Levers in order
                               (ps)
    =========================  ======  ================================================
-   retirement input           33.9    Vt and sizing of the top's port buffer and hold
-                                      cells (96.1 of the 127.1 ps spent at the top on
-                                      the worst end), then useful skew at the
-                                      ``u_port`` leaf nets, clocked 62.5 ps before the
-                                      reference register, within the 51.9 ps of flat
-                                      hold slack.
-   retirement to counters     18.3    Vt and sizing of the port buffer and hold cell.
+   retirement input           33.9    The partitions' lag (Section 12.6), whose hold
+                                      cells take 96.1 of the 127.1 ps spent at the
+                                      top on the worst end, then Vt and sizing of
+                                      the port buffer, then useful skew at the
+                                      ``u_port`` leaf nets within the partition's
+                                      own hold slack at its pins.
+   retirement to counters     18.3    The partitions' lag, which sets the flat
+                                      reference, then Vt and sizing of the port
+                                      buffer and hold cell.
    register block             68.9    Sizing of the four hold cells at the counter's
                                       D pin (244.6 ps, with 64.8 ps of hold slack),
                                       then Vt on the increment chain.
@@ -1852,3 +1854,121 @@ each class and the picoseconds it needs, its worst slack negated.
 No RTL retiming is planned. Every failing end but the packet counter's
 misses by less than 34 ps, and the counter's hold cells alone take
 244.6 ps of its path.
+
+12.4 Spare Cells
+----------------
+
+Both levels of the grade carry spare cells, so that a fix after tape-out
+can be made in metal alone. They are placed after the first global
+placement in islands at the centroid of the logic that each could serve,
+and the legal placement that follows moves them a few microns at most.
+Every island has the same mix. Table 37 gives the islands.
+
+.. table:: Table 37. Spare cell islands
+
+   =========  ==========  ==============================================
+   Level      Island      Logic at its centroid
+   =========  ==========  ==============================================
+   partition  compare     ``u_lookup.d_equal``, ``d_present``, ``d_hit``
+   partition  resync      ``u_resync``, the resynchronization counter
+   partition  packet      ``u_packet.w_packet``, the FIFO write pointer
+   partition  shadow      ``u_shadow``, the word-valid flops
+   partition  port        ``u_port``, the input registers and ready
+   top        merge       ``u_merge``
+   top        registers   ``u_reg_clk`` and ``u_reg_axi``
+   top        packer      ``u_packer`` and ``u_tbuf``
+   top        spine       ``u_spine``
+   top        funnel      ``u_funnel``
+   =========  ==========  ==============================================
+
+Table 38 gives the mix of one island. The kit has no 2:1 multiplexer, so
+an AO22x1 with a spare inverter on its select serves as one.
+
+.. table:: Table 38. Spare cells of one island
+
+   ==================  =========  ===
+   Cell                Partition  Top
+   ==================  =========  ===
+   NAND2xp5            8          6
+   NOR2xp33            8          6
+   AOI21xp5            6          4
+   OAI21xp5            6          4
+   AOI22xp5            4          2
+   OAI22xp5            4          2
+   INVx2               10         8
+   BUFx2               6          4
+   AO22x1              6          4
+   SDFHx1              10         8
+   all                 68         48
+   ==================  =========  ===
+
+A partition holds 340 spares and 75 tie cells, and the top 240 and 50,
+about 1.4% of the cells at each level. Every input of a spare gate is
+tied low by a TIELOx1 cell, which serves at most 12 pins, and its output
+is left open. The gates, their tie cells and tie nets are kept from
+repair. A spare flop is clocked by ``clk`` with its D tied low, takes
+``scan_en`` on SE and is stitched into the chain behind the nearest
+chained flop, so the design stays full scan and a metal-only change that
+uses the flop finds it scanned. The stitch by leaf after the tree orders
+it among its leaf group. The register island's flops are on ``clk`` too.
+A fix in the ``axi_clk`` register unit moves a spare flop's clock pin to
+a nearby ``axi_clk`` leaf net, which is also a change in metal alone. A
+spare flop whose D, SI and SE are all tied low may stand off the chains,
+and the floorplan and scan shift checks count it apart.
+
+12.5 Hold Margin
+----------------
+
+Every timed end of the grade keeps at least 5 ps of hold slack at the
+fast corner beyond the 8 ps hold uncertainty, at each level's own
+sign-off and in flat timing of both levels. The margin covers what lies
+outside the checked views: a metal-only fix on the spare cells reroutes
+wires beside the ends it passes, the SRAM views are typical only, and
+sign-off's extraction read up to 3 ps less hold than the flow's own on
+the top of release 1.0 (5.1 ps against 2.1 ps, run 024). The flow aims
+above the margin by what each step was seen to lose. The partition's
+repair after the tree aims at 14 ps, because the routed wires took 4.6 ps
+of its first aim of 10 ps (run 026). The top's hold ECO on the routed
+database pads every end under 8 ps in its own and in the flat reference,
+each 2 ps past it, so that sign-off's extraction still finds 5 ps.
+
+12.6 Partition Lag and Hold Cells
+---------------------------------
+
+The top's trunk clocks the partitions a set time after its own registers
+at the fast corner (Section 8.3). The lag trades hold padding between two
+kinds of paths. A longer lag pads the retirement inputs, whose minimum
+delay at the top's port is 0, ahead of the later partition registers, and
+those cells cost setup out of the 350 ps of the retirement port. A
+shorter lag pads the partitions' packet and invalidation outputs into
+the spine instead, which have 500 ps a side. Flat timing also counts the
+port budgets from a register near the mean of all registers, partition
+registers included, so a long lag moves that reference later and takes
+setup from the retirement inputs that the top's own counters read.
+
+The top was laid out with lags of 0, 20 and 40 ps on the same partition
+and with the same settings otherwise (run 028). Table 39 gives the
+results.
+
+.. table:: Table 39. Top of the grade against the partition lag (run 028)
+
+   ==================================  =======  =======  =======
+   Figure                              0 ps     20 ps    40 ps
+   ==================================  =======  =======  =======
+   setup, top's own view (slow)        -1.2     27.2     16.4
+   setup, flat (slow)                  35.0     29.6     -22.8
+   hold, flat (fast)                   5.1      5.1      5.1
+   hold cells at the ports             514      557      1,280
+   hold cells, partition to spine      473      189      36
+   hold cells in all                   1,846    1,525    2,095
+   placed cells of the top             16,901   16,580   17,194
+   ==================================  =======  =======  =======
+
+The grade takes a lag of 20 ps, the only one that meets setup in both
+views, with the fewest hold cells. Of the 350 ps of the retirement port
+the top's hold padding then takes about 20 ps at the fast corner, about
+35 ps at the slow one, inside its 50 ps share. The ``ret_ready`` output
+may leave a partition 300 + 20 = 320 ps after the top's registers, which
+leaves 30 ps for the port buffer and wire to the top's edge. The hold ECO
+holds the top's outputs 10 ps stricter, release 1.0's 30 ps less the
+20 ps by which the lag is shorter.
