@@ -163,8 +163,10 @@ include flow/eco/top.mk
 # --------------------------------------------------------------------------
 EARLY_INPUT = $(or $(EARLY_INPUT_$(LEVEL)),$(BUILD)/synth/synth.v)
 
+SIGNOFF_NAME = $(LEVEL)$(if $(GRADE),_$(GRADE))
+
 early: $(EARLY_INPUT)
-	signoff run -j $(THREADS) signoff/$(LEVEL).toml --early $(EARLY_INPUT) --out $(SIGNOFF_OUT)-early-$(LEVEL)
+	signoff run -j $(THREADS) signoff/$(SIGNOFF_NAME).toml --early $(EARLY_INPUT) --out $(SIGNOFF_OUT)-early-$(SIGNOFF_NAME)
 
 # Both levels run, and the target fails if either fails
 bench: | build
@@ -193,14 +195,23 @@ verify: | build
 model:
 	$(MAKE) -C murphi model
 
-# Every step runs, and the summary line counts them. The bench steps and
-# the flow steps share no files, so they run side by side in two lanes,
-# each with its own log, printed once both have ended.
+# Every step runs, and the summary line counts them. The bench steps, the
+# flow steps and the grade's steps share no files but the patched sources,
+# which are made first, so they run side by side in three lanes, each with
+# its own log, printed once all have ended.
 CI_BENCH_STEPS   = verify eco-bench
 CI_FLOW_STEPS    = test-model check-cases synth-dte_encoder equiv-dte_encoder \
                    early-dte_encoder synth-dte_top early-dte_top check-reset-x landing-log \
                    check-inv-latency $(CI_TARGETS)
 CI_FLOW_THREADS ?= 4
+
+# The 1.0 GHz grade's partition through placement, in a lane of its own
+CI_GRADE_STEPS   = synth-1g equiv-1g place-1g check-floorplan-1g early-1g
+CI_GRADE_THREADS ?= 4
+
+.PHONY: synth-1g equiv-1g place-1g check-floorplan-1g early-1g
+synth-1g equiv-1g place-1g check-floorplan-1g early-1g:
+	$(MAKE) --no-print-directory GRADE=1g LEVEL=dte_encoder $(patsubst %-1g,%,$@)
 
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
@@ -221,14 +232,17 @@ ci: | build
 	@mkdir -p build/ci
 	@rm -f build/ci/*.result
 	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory eco-src > build/ci/eco-src.log 2>&1 || { cat build/ci/eco-src.log; exit 1; }; \
 	$(MAKE) --no-print-directory ci-lane STEPS="$(CI_BENCH_STEPS)" \
 	    LANE_RESULT=build/ci/bench.result > build/ci/bench.log 2>&1 & bench=$$!; \
 	$(MAKE) --no-print-directory ci-lane STEPS="$(CI_FLOW_STEPS)" THREADS=$(CI_FLOW_THREADS) \
 	    LANE_RESULT=build/ci/flow.result > build/ci/flow.log 2>&1 & flow=$$!; \
-	wait $$bench; wait $$flow; \
-	cat build/ci/bench.log build/ci/flow.log; \
+	$(MAKE) --no-print-directory ci-lane STEPS="$(CI_GRADE_STEPS)" THREADS=$(CI_GRADE_THREADS) \
+	    LANE_RESULT=build/ci/grade.result > build/ci/grade.log 2>&1 & grade=$$!; \
+	wait $$bench; wait $$flow; wait $$grade; \
+	cat build/ci/bench.log build/ci/flow.log build/ci/grade.log; \
 	passed=0; failed=0; \
-	for lane in bench flow; do \
+	for lane in bench flow grade; do \
 	    if [ -s build/ci/$$lane.result ]; then \
 	        read lane_passed lane_failed < build/ci/$$lane.result; \
 	    else \
