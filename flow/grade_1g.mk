@@ -63,6 +63,11 @@ HOLD_MARGIN          = 14
 # The top's hold ECO pads to 8 ps, because sign-off's extraction read up
 # to 3 ps less hold than the flow's own on the top of release 1.0.
 TOP_ECO_HOLD_MARGIN  = 8
+# The routed repair ahead of the ECO aims at 10 ps. At 5 ps three ends
+# from the trace buffer into the funnel's skid registers, which the ECO
+# did not pad, fell from over 8 ps to 6.4 ps when its cells were routed
+# beside them in the funnel strip (run 029).
+TOP_ROUTE_HOLD_MARGIN = 10
 
 # --------------------------------------------------------------------------
 # Partition lag
