@@ -37,8 +37,10 @@ Table 1 gives the main parameters.
    Output FIFO depth ``D``        32 packets (8 to 32, set by synthesis)
    Packet length                  4 to 19 bytes
    Trace buffer                   2048 words of 64 bits, SEC-DED per half
-   Core clock ``clk``             1.111 ns (900 MHz)
-   Register clock ``axi_clk``     2.222 ns (450 MHz), divided from ``clk``
+   Core clock ``clk``             1.111 ns (900 MHz), 1.000 ns in the 1.0 GHz
+                                  grade (Section 12)
+   Register clock ``axi_clk``     2.222 ns (450 MHz), divided from ``clk``,
+                                  2.000 ns in the 1.0 GHz grade
    Partition macros               2 x fakeram7_64x28, 2 x fakeram_256x128
    Top macros                     2 x fakeram7_2048x39
    Planned size                   about 21,400 cells a partition at D = 32,
