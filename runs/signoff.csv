@@ -16,6 +16,32 @@ dte_encoder,setup_slack_ns,0.055548
 dte_encoder,synth_cells,21142
 dte_encoder,timed_endpoints,43141
 dte_encoder,wire_length_um,189180
+dte_encoder_1g,bench_cycles,8343
+dte_encoder_1g,bench_load_rate_pct,100
+dte_encoder_1g,bench_load_rate_pct_n0,100
+dte_encoder_1g,bench_load_rate_pct_n1,8
+dte_encoder_1g,bench_load_rate_pct_n12,95.5
+dte_encoder_1g,bench_load_rate_pct_n16,100
+dte_encoder_1g,bench_load_rate_pct_n2,15.9
+dte_encoder_1g,bench_load_rate_pct_n255,100
+dte_encoder_1g,bench_load_rate_pct_n32,100
+dte_encoder_1g,bench_load_rate_pct_n4,31.8
+dte_encoder_1g,bench_load_rate_pct_n8,63.6
+dte_encoder_1g,bench_mean_packet_bytes,9.1
+dte_encoder_1g,bench_miss_rate,0.321
+dte_encoder_1g,bench_store_rate,0.702
+dte_encoder_1g,cell_area_um2,4471.45
+dte_encoder_1g,core_area_um2,11544.5
+dte_encoder_1g,die_area_um2,11544.5
+dte_encoder_1g,excepted_endpoints,0
+dte_encoder_1g,exceptions,1
+dte_encoder_1g,hold_slack_ns,0.009115
+dte_encoder_1g,period_ns,1
+dte_encoder_1g,power_mw,15.0925
+dte_encoder_1g,setup_slack_ns,0.044613
+dte_encoder_1g,synth_cells,21235
+dte_encoder_1g,timed_endpoints,43411
+dte_encoder_1g,wire_length_um,191806
 dte_encoder_eco,bench_cycles,8343
 dte_encoder_eco,bench_load_rate_pct,100
 dte_encoder_eco,bench_load_rate_pct_n0,100
@@ -59,6 +85,31 @@ dte_top,setup_slack_ns,0.04232
 dte_top,synth_cells,11994
 dte_top,timed_endpoints,19527
 dte_top,wire_length_um,165076
+dte_top_1g,bench_cycles,8343
+dte_top_1g,bench_load_rate_pct,100
+dte_top_1g,bench_load_rate_pct_n0,100
+dte_top_1g,bench_load_rate_pct_n1,8
+dte_top_1g,bench_load_rate_pct_n12,95.5
+dte_top_1g,bench_load_rate_pct_n16,100
+dte_top_1g,bench_load_rate_pct_n2,15.9
+dte_top_1g,bench_load_rate_pct_n255,100
+dte_top_1g,bench_load_rate_pct_n32,100
+dte_top_1g,bench_load_rate_pct_n4,31.8
+dte_top_1g,bench_load_rate_pct_n8,63.6
+dte_top_1g,bench_mean_packet_bytes,9.1
+dte_top_1g,bench_miss_rate,0.321
+dte_top_1g,bench_store_rate,0.702
+dte_top_1g,cell_area_um2,2402.81
+dte_top_1g,core_area_um2,73989
+dte_top_1g,die_area_um2,73989
+dte_top_1g,excepted_endpoints,0
+dte_top_1g,exceptions,1
+dte_top_1g,hold_slack_ns,0.007904
+dte_top_1g,period_ns,1
+dte_top_1g,setup_slack_ns,0.024329
+dte_top_1g,synth_cells,12014
+dte_top_1g,timed_endpoints,19711
+dte_top_1g,wire_length_um,165535
 dte_top_eco,bench_cycles,8343
 dte_top_eco,bench_load_rate_pct,100
 dte_top_eco,bench_load_rate_pct_n0,100
