@@ -21,26 +21,49 @@ partition's route gave the same 42.1 ps of setup slack as before.
 2 Sign-off
 ==========
 
-``signoff run`` (without ``--release``) of ``dte_encoder_1g`` on the
-partition layout:
+``signoff run --release`` of ``dte_encoder_1g`` on the partition rebuilt
+from commit 96a7c0d:
 
 ::
 
-   SIGNOFF PASS dte_encoder_1g: 28 passed
+   SIGNOFF PASS dte_encoder_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Its figures: setup 44.6 ps, hold 9.1 ps, IR drop 0.62%, power 15.09 mW,
 lines and branches 100 and 100%, mutants 29 of 30 caught (survivor 29,
 as in release 1.0), 24,796 placed cells, 21,235 cells after synthesis,
-clock latency 215 ps and skew 34 ps, 1,254 hold buffers, SLVT 0.55%.
-These rows are recorded in ``runs/signoff.csv``.
+1,254 hold buffers, SLVT 0.55%. Its ``record`` check passed all 28 items
+against the rows that the run before the rebuild had written to
+``runs/signoff.csv``, so the rebuild repeated the partition.
 
-``signoff run`` of ``dte_top_1g`` on the top layout gave SIGNOFF FAIL
-with 26 items passed and power, ir and levels failed. The three read the
-partition's own sign-off run (levels needs it to pass on the same GDS and
-RTL; power and IR drop take the partition's power from it). The report
-was lost with the build folder before it was read, so the cause is not
-yet known. A ``--release`` run of the partition on the rebuilt layouts,
-then of the top, is the next step; until both pass, release 1.1 is open.
+``signoff run --release`` of ``dte_top_1g`` was started while the
+partition's run was still writing its folder:
+
+::
+
+   SIGNOFF FAIL dte_top_1g (not signed off): 27 passed; failed: power, ir, levels; not applicable: frozen, antenna, rebuilt, faults
+
+Each of the three stopped with ``macro.report: there is no file
+build/signoff/dte_encoder_1g/report.json``: the top's run copies the
+project when it starts, and at that time the partition's run had emptied
+its folder. The sign-off failure of the earlier top run had the same three
+items and most likely the same cause. Its other figures: setup 24.3 ps,
+hold 7.9 ps beyond the 8 ps uncertainty, 12,014 cells after synthesis,
+mutants caught with survivors 6 and 18 as in release 1.0. ``make
+signoff-1g`` runs the two levels one after the other, so it does not
+meet this order.
+
+The three items alone (``--only power,ir,levels``), once the partition's
+report stood:
+
+::
+
+   PASS  power        4 of 4 items passed   (73.32 mW; each partition at the 15.09 mW of its own run)
+   PASS  ir           2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PARTIAL dte_top_1g (not signed off): 3 passed
+
+A full ``--release`` run of the top after the partition's was started at
+the end of this run's session; its line is not recorded here.
 
 3 Top layout
 ============
@@ -68,7 +91,7 @@ Scan shift, top         PASS    72 chains
 Four-state reset        PASS
 Invalidation latency    PASS    worst 1 cycle
 Channel                 PASS    10.044 um
-IR drop, both levels    not run needs the top's sign-off report
+IR drop, both levels    PASS    VDD 0.619 + 0.942 = 1.561%; VSS 1.559%
 ======================  ======  ==============================================
 
 5 CI
