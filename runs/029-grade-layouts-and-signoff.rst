@@ -62,8 +62,17 @@ report stood:
    PASS  levels       1 of 1 items passed
    SIGNOFF PARTIAL dte_top_1g (not signed off): 3 passed
 
-A full ``--release`` run of the top after the partition's was started at
-the end of this run's session; its line is not recorded here.
+A full ``--release`` run of the top after the partition's:
+
+::
+
+   SIGNOFF FAIL dte_top_1g (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Every item but ``record`` passed. ``record`` failed on one figure,
+``power_mw``, that ``runs/signoff.csv`` did not yet hold, since the
+earlier run that wrote the top's rows had failed power. ``--only power
+--record`` wrote it (73.32 mW). The top is therefore not yet signed off:
+a ``--release`` run with the full row set is the next step.
 
 3 Top layout
 ============

@@ -106,6 +106,7 @@ dte_top_1g,excepted_endpoints,0
 dte_top_1g,exceptions,1
 dte_top_1g,hold_slack_ns,0.007904
 dte_top_1g,period_ns,1
+dte_top_1g,power_mw,73.3213
 dte_top_1g,setup_slack_ns,0.024329
 dte_top_1g,synth_cells,12014
 dte_top_1g,timed_endpoints,19711
