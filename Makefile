@@ -11,6 +11,19 @@ SHELL       := /bin/bash
 include tools/tools.mk
 
 # --------------------------------------------------------------------------
+# Settings from a calling make
+# --------------------------------------------------------------------------
+# The layout settings (TOP_*, ECO_* and the names in flow/settings.mk) are
+# exported to the stage scripts. A make that calls another for a grade,
+# as signoff-1g does, would hand its own values down through the
+# environment, where the callee's ?= defaults keep them: the grade's top
+# then read release 1.0's partition paths (build/dte_encoder/final). They
+# are never taken from the environment; give them on the command line.
+ENV_SETTING_NAMES := $(shell sed -n 's/^\([A-Z][A-Z0-9_]*\) *?=.*/\1/p' flow/settings.mk)
+$(foreach name,$(.VARIABLES),$(if $(and $(filter environment,$(origin $(name))),\
+    $(filter TOP_% ECO_% $(ENV_SETTING_NAMES),$(name))),$(eval undefine $(name))))
+
+# --------------------------------------------------------------------------
 # Levels and folders
 # --------------------------------------------------------------------------
 LEVELS      := dte_encoder dte_top
