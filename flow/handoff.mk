@@ -73,7 +73,7 @@ HANDOFF_PARTITION = $(HANDOFF)/$(TOP_PARTITION)/$(TOP_PARTITION)
 HANDOFF_TOP       = $(HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN)
 handoff_views     = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1).$(corner).lib) $(1).v \
                     $(foreach corner,$(HANDOFF_CORNERS),$(1).$(corner).spef) \
-                    $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc) $(1).odb $(1).def
+                    $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc) $(1).budgets.sdc $(1).odb $(1).def
 HANDOFF_FILES     = $(call handoff_views,$(HANDOFF_PARTITION)) $(call handoff_views,$(HANDOFF_TOP))
 
 # Each copy as TARGET=SOURCE. The top has one extraction, which goes in
@@ -146,7 +146,8 @@ HANDOFF_NOTES = \
     --note '$(TOP_DESIGN)/*.lib=partitions timed with the $(TOP_PARTITION) model of the same corner' \
     --note '$(TOP_DESIGN)/*.gds=partitions merged, SRAM macros as empty cells' \
     --note '$(TOP_PARTITION)/*.gds=SRAM macros as empty cells' \
-    --note '$(TOP_PARTITION)/*.lef=abstract of the partition that the top routes against'
+    --note '$(TOP_PARTITION)/*.lef=abstract of the partition that the top routes against' \
+    --note '*.budgets.sdc=port budgets as the func and shift SDC source them, which set $$outside and $$scan_budget'
 
 ifeq ($(GRADE),)
 HANDOFF_NOTES += \
@@ -181,6 +182,8 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF)/inputs.sha256
 	        echo "$(SDC_DIR)/$$level.$$mode.sdc, sourced files in place, to $(HANDOFF)/$$level/$$level.$$mode.sdc"; \
 	        $(HANDOFF_INLINE_SDC) $(SDC_DIR)/$$level.$$mode.sdc > $(HANDOFF)/$$level/$$level.$$mode.sdc || exit 1; \
 	    done; \
+	    echo "$(SDC_DIR)/$$level.ports.sdc, the port budgets, to $(HANDOFF)/$$level/$$level.budgets.sdc"; \
+	    $(HANDOFF_INLINE_SDC) $(SDC_DIR)/$$level.ports.sdc > $(HANDOFF)/$$level/$$level.budgets.sdc || exit 1; \
 	done
 	$(PYTHON) scripts/checks/abstract_pins.py $(HANDOFF_PARTITION).lef $(HANDOFF_TOP).lef
 	$(PYTHON) scripts/handoff/manifest.py --root $(HANDOFF) --out $@ \
