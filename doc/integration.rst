@@ -237,6 +237,8 @@ it was built from. None of these files is committed.
    Netlist                      routed netlist, scan stitched                   routed netlist, scan stitched
    SPEF (slow, typical, fast)   extracted parasitics                            one extraction under each corner's name
    SDC (func, shift)            with the port budgets of Table 5                with the port budgets of Table 4
+   Port budgets                 ``dte_encoder.budgets.sdc``: the ports SDC      ``dte_top.budgets.sdc``: the same for the
+                                that func and shift source, Table 5             top, Table 4
    ECO database                 ``.odb`` of the router and ``.def``             ``.odb`` of the router and ``.def``
    ===========================  ==============================================  ==============================================
 
@@ -300,18 +302,23 @@ accounts for the largest differences, on the partitions' scan inputs.
 Within the top the two agree to 1 ps.
 
 Table 10 gives the results of both checks on the hand-off views of
-run 024.
+release 1.0 (run 024, repeated in run 030) and of the 1.0 GHz grade
+(``make handoff GRADE=1g``, run 030).
 
-.. table:: Table 10. Checks of the hand-off views (run 024)
+.. table:: Table 10. Checks of the hand-off views (runs 024 and 030)
 
-   =====================  ========================================  ====================================
-   Check                  Compared                                  Result
-   =====================  ========================================  ====================================
-   Route                  913 signal nets                           all routed to both pins, no
-                                                                    violation, 2 s
-   Liberty, slow          3,560 arcs of 712 inputs, 178 outputs     worst +4.7 ps, ``scan_in[52]`` setup
-   Liberty, fast          3,560 arcs of 712 inputs, 178 outputs     worst +3.9 ps, ``scan_in[52]`` setup
-   =====================  ========================================  ====================================
+   =====================  ========================================  ====================================  ====================================
+   Check                  Compared                                  Release 1.0                           1.0 GHz grade
+   =====================  ========================================  ====================================  ====================================
+   Route                  913 signal nets                           all routed to both pins, no           all routed to both pins, no
+                                                                    violation                             violation
+   Liberty, slow          3,560 arcs of 712 inputs, 178 outputs     worst +4.7 ps, ``scan_in[52]`` setup  worst +4.0 ps, ``scan_in[19]`` setup
+   Liberty, fast          3,560 arcs of 712 inputs, 178 outputs     worst +3.9 ps, ``scan_in[52]`` setup  worst +3.6 ps, ``scan_in[19]`` setup
+   =====================  ========================================  ====================================  ====================================
+
+The grade's hand-off also compares the grade's partition abstract with
+release 1.0's: the outline, the pins and their order match
+(``scripts/eco/lef_match.py``).
 
 The 17 inputs and 4 outputs without arcs (``scan_en``, the unused address
 bits and the tied responses) have no path to or from a register in flat

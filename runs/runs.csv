@@ -63,3 +63,6 @@ run,level,stage,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 024d,dte_top_eco,signoff,43.8,0.0,2.1,0,0,,16851,48f73d5,--release; SIGNOFF PASS (31 passed); flat 5.1 and 5.1 ps; IR 1.41% both levels; power 66.51 mW
 029a,dte_encoder_1g,signoff,44.6,0.0,9.1,0,0,4471.5,24796,96a7c0d,--release; SIGNOFF PASS (29 passed); record 28 of 28; IR 0.62%; power 15.09 mW
 029b,dte_top_1g,signoff,24.3,0.0,7.9,0,0,2402.8,16825,96a7c0d,--release; 29 passed; record failed on power_mw missing from signoff.csv (now recorded); power 73.32 mW; IR 0.94% and 1.56% both levels
+030a,dte_encoder_1g,signoff,44.6,0.0,9.1,0,0,4471.5,24796,f6b8652,make signoff-1g --release in a fresh clone; SIGNOFF PASS (29 passed); record 28 of 28; layouts equal to run 029
+030b,dte_top_1g,signoff,24.3,0.0,7.9,0,0,2402.8,16825,f6b8652,make signoff-1g --release in a fresh clone; SIGNOFF PASS (30 passed); record 28 of 28; flat 23.3 and 5.1 ps; IR 1.56% both levels
+030c,dte_top_eco,signoff,43.8,0.0,2.1,0,0,,16851,f6b8652,make signoff --release in a fresh clone; all four configurations SIGNOFF PASS; figures equal to run 024
