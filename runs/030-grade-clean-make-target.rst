@@ -75,7 +75,7 @@ figures of run 029 were repeated from the clean build.
    cells after synthesis     21,235              12,014
    timed ends                43,411              19,711
    wire length               191,810 um          165,530 um
-   mutants caught            29 of 30            all but 6 and 18
+   mutants caught            29 of 30            28 of 30 (6, 18 left)
    ========================  ==================  ==================
 
 The project's checks that the target runs on the grade's layouts:
@@ -187,8 +187,11 @@ pin order (``lef_match.py``).
 6 CI
 ====
 
-Not yet run at the commits of this run; the last CI record is that of
-run 029 (a8a1973).
+``.ci/run`` in a fresh clone of e3c3a0c, which holds this record's
+first version and the same code as f6b8652, with an empty HOME: 22 steps
+passed, none failed, in 457 s (462 s with the package step). The grade's
+lane took the partition through synthesis, equivalence, placement, the
+floorplan check with its 15 cases and early sign-off.
 
 7 Sign-off Items
 ================
