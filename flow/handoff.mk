@@ -3,9 +3,12 @@
 # Hand-off views of the changed design for integration
 # ==========================================================================
 # Included by the Makefile after flow/eco/top.mk and scripts/checks/checks.mk.
-# The hand-off takes the ECO layouts of both levels as they stand and
-# builds none of them, so eco-partition and eco-top run first. With GRADE
-# set, it takes the grade's own layouts from build/GRADE/ instead.
+# The hand-off takes the ECO layouts of both levels. With GRADE set, it
+# takes the grade's own layouts from build/GRADE/ instead, and release
+# 1.0's changed partition as well, whose pins the grade's must match.
+# handoff-layouts brings each of them up to date first, in the order that
+# make signoff and make signoff-1g build them; the stages are redone only
+# where their inputs changed.
 
 HANDOFF         := build/$(if $(GRADE),$(GRADE)/)handoff
 HANDOFF_CHECKS  := build/$(if $(GRADE),$(GRADE)/)handoff_checks
@@ -104,17 +107,15 @@ ifeq ($(GRADE),)
 HANDOFF_PIN_MATCH = $(HANDOFF_PARTITION_BUILD)/views/lef_match.txt
 else
 # A grade has no frozen layout of its own. Its partition abstract is
-# matched against that of release 1.0 instead, pin order included, so the
-# release's eco-partition must have run.
+# matched against that of release 1.0 instead, pin order included, which
+# handoff-layouts builds with the release's eco-partition.
 HANDOFF_PIN_MATCH   = $(HANDOFF_CHECKS)/lef_match.txt
 HANDOFF_RELEASE_LEF = build/eco/$(TOP_PARTITION)/views/$(TOP_PARTITION).lef
 HANDOFF_GRADE_LEF   = $(HANDOFF_PARTITION_BUILD)/views/$(TOP_PARTITION).lef
 handoff_pins        = sed -n 's/^ *PIN  *\([^ ]*\).*/\1/p' $(1)
 
 $(HANDOFF_PIN_MATCH): FORCE
-	@test -s $(HANDOFF_RELEASE_LEF) || { echo "$@: no release 1.0 partition abstract $(HANDOFF_RELEASE_LEF);" \
-	    "build it with make eco-partition (no GRADE) before the grade's hand-off" >&2; exit 1; }
-	$(call handoff_require,$(HANDOFF_GRADE_LEF))
+	$(call handoff_require,$(HANDOFF_RELEASE_LEF) $(HANDOFF_GRADE_LEF))
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/eco/lef_match.py $(HANDOFF_RELEASE_LEF) $(HANDOFF_GRADE_LEF) | tee $@
 	@if cmp -s <($(call handoff_pins,$(HANDOFF_RELEASE_LEF))) <($(call handoff_pins,$(HANDOFF_GRADE_LEF))); then \
@@ -240,11 +241,35 @@ $(HANDOFF_CHECKS)/liberty_%.txt: $(HANDOFF_TOP).%.lib $(HANDOFF_TOP).%.spef $(HA
 # --------------------------------------------------------------------------
 # Entry points
 # --------------------------------------------------------------------------
-.PHONY: handoff handoff-checks test-handoff-manifest test-handoff-route test-handoff-liberty
+.PHONY: handoff handoff-layouts handoff-views handoff-checks test-handoff-manifest test-handoff-route \
+        test-handoff-liberty
 
-handoff: $(HANDOFF)/MANIFEST.txt
-	$(call handoff_require,$(HANDOFF_FILES))
+# Each step in a make of its own, so that the views read the layouts as
+# the step before left them
+handoff:
+	$(MAKE) --no-print-directory handoff-layouts
+	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-checks
+
+# The layouts that the views are written from, built as the release's
+# sign-off target builds them
+ifeq ($(GRADE),)
+handoff-layouts:
+	$(MAKE) --no-print-directory GRADE= LEVEL=dte_encoder final views
+	$(MAKE) --no-print-directory GRADE= LEVEL=dte_top final
+	$(MAKE) --no-print-directory GRADE= LEVEL=dte_encoder eco-src eco-partition
+	$(MAKE) --no-print-directory GRADE= LEVEL=dte_top eco-top
+else
+handoff-layouts:
+	$(MAKE) --no-print-directory GRADE=$(GRADE) LEVEL=dte_encoder final views
+	$(MAKE) --no-print-directory GRADE=$(GRADE) LEVEL=dte_top final
+	$(MAKE) --no-print-directory GRADE= LEVEL=dte_encoder final views
+	$(MAKE) --no-print-directory GRADE= LEVEL=dte_encoder eco-src eco-partition
+endif
+
+# The hand-off folder from the layouts as they stand
+handoff-views: $(HANDOFF)/MANIFEST.txt
+	$(call handoff_require,$(HANDOFF_FILES))
 
 # The checks alone, on the views that the hand-off folder holds
 handoff-checks: $(HANDOFF_CHECK_REPORTS)
