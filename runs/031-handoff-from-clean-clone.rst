@@ -80,5 +80,12 @@ none in any other record.
 =========
 
 No sign-off run was made on these clones: the layouts are those of run
-030, whose sign-off stands. CI was not run on 0bee3bc in this record;
-``make ci`` runs ``test-handoff-route`` and no other hand-off step.
+030, whose sign-off stands.
+
+6 CI
+====
+
+``.ci/run`` in a fresh clone of 694d511, which holds this record's first
+version and the code of 0bee3bc, with an empty HOME: 22 steps passed,
+none failed, in 434 s (437 s with the package step). ``make ci`` runs
+``test-handoff-route`` and no other hand-off step.
