@@ -232,8 +232,9 @@ it was built from. None of these files is committed.
                                                                                 as empty cells
    LEF                          the abstract that the top routes against        abstract of the top's ECO database, written
                                                                                 as the partition's
-   Liberty (slow, typical,      timing model of each corner, written without    the same, with the partitions timed by their
-   fast)                        the clock port's driving cell                   model of that corner
+   Liberty (slow, typical,      timing model of each corner, written in a       the same, with the partitions timed by their
+   fast)                        session with that corner alone and without      model of that corner
+                                the clock port's driving cell
    Netlist                      routed netlist, scan stitched                   routed netlist, scan stitched
    SPEF (slow, typical, fast)   extracted parasitics                            one extraction under each corner's name
    SDC (func, shift)            with the port budgets of Table 5                with the port budgets of Table 4

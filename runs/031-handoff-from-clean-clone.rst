@@ -76,13 +76,39 @@ reading of the four pairs found the differences in the BGNLIB and BGNSTR
 records alone, which carry the time that the stream was written, and
 none in any other record.
 
-5 Not Run
+5 Corners of the Timing Views
+=============================
+
+A timing view written with several corners loaded takes the slow
+corner's clock-to-output at the fast corner too, which hides hold misses
+at the level above. Each view here is written in a session with its own
+corner alone (``flow/views.tcl`` for the partition,
+``flow/eco/top_views.tcl`` for the top, one make rule a corner). The
+clock-to-output arcs of the working tree's hand-off views, read at the
+first entry of each ``cell_rise`` table, keep the corners apart:
+
+.. table:: Table 2. Clock-to-output of the hand-off views (ps, least and most of each view)
+
+   ========================  ===========  =============  =============  =============
+   View                      Arcs         Fast           Typical        Slow
+   ========================  ===========  =============  =============  =============
+   Grade, partition          366          152 to 214     196 to 276     273 to 385
+   Grade, top                356          305 to 442     383 to 564     517 to 776
+   Release 1.0, partition    366          153 to 228     197 to 292     274 to 402
+   Release 1.0, top          356          327 to 476     410 to 607     551 to 831
+   ========================  ===========  =============  =============  =============
+
+The hand-off's fast Liberty check compares each arc of the top's fast
+view with flat timing at the fast corner, within 5 ps, so a fast view
+with slow delays would fail it.
+
+6 Not Run
 =========
 
 No sign-off run was made on these clones: the layouts are those of run
 030, whose sign-off stands.
 
-6 CI
+7 CI
 ====
 
 ``.ci/run`` in a fresh clone of 694d511, which holds this record's first
