@@ -68,3 +68,6 @@ run,level,stage,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 030c,dte_top_eco,signoff,43.8,0.0,2.1,0,0,,16851,f6b8652,make signoff --release in a fresh clone; all four configurations SIGNOFF PASS; figures equal to run 024
 031a,dte_top_1g,handoff,,,,,,,,0bee3bc,make handoff GRADE=1g in a fresh clone; builds the layouts it needs; lef match and abstract route pass; liberty +4.0 slow +3.6 fast; 221 s
 031b,dte_top_eco,handoff,,,,,,,,0bee3bc,make handoff in a fresh clone; abstract route passes; liberty +4.7 slow +3.9 fast; 187 s
+032a,dte_encoder_1g,signoff,44.6,0.0,9.1,0,0,4471.5,24796,bdec578,make signoff-1g --release in a fresh clone with the lock beside it; SIGNOFF PASS (29 passed); equal to run 030
+032b,dte_top_1g,signoff,24.3,0.0,7.9,0,0,2402.8,16825,bdec578,make signoff-1g --release in a fresh clone with the lock beside it; SIGNOFF PASS (30 passed); flat 23.3 and 5.1 ps; equal to run 030
+032c,dte_top_eco,signoff,43.8,0.0,2.1,0,0,,16851,bdec578,make signoff --release in a fresh clone with the lock beside it; all four configurations SIGNOFF PASS; record equal to run 024
