@@ -94,3 +94,6 @@ run must be made where they stand. Run 030's clones were made there; this
 run's first pass was not, and only its second pass counts as a release
 run. The hand-off was not run again here, since run 031 ran it at
 0bee3bc, whose build files are those of bdec578.
+
+``.ci/run`` in a fresh clone of 7ceca54, which holds this record, with an
+empty HOME passed all 22 CI steps in 416 s.
