@@ -3,9 +3,9 @@
 .. The top's hold cells by class, its clk trunk, and scan_en timed
 .. ==========================================================================
 
-===========================================================
+============================================================
 Run 019: Hold Cells by Class, Clock Trunk, ``scan_en`` Timed
-===========================================================
+============================================================
 
 1 Hold Cells by Class
 =====================

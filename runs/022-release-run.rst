@@ -47,19 +47,19 @@ project's checks.
 
 .. table:: Table 1. Run 022
 
-   ================================  ===========  ==========  ===========  ==========
-   Figure                            Partition    Top         Partition    Top
-                                     (frozen)     (frozen)    (changed)    (changed)
-   ================================  ===========  ==========  ===========  ==========
-   verdict                           PASS         PASS        PASS         FAIL
-   setup, slow corner                55.5 ps      42.3 ps     54.9 ps      43.8 ps
-   hold, fast corner                 7.9 ps       3.6 ps      7.7 ps       2.1 ps
-   static IR drop                    0.56%        0.85%       0.56%        0.90%
-   power                             13.54 mW     65.73 mW    14.48 mW     69.69 mW
-   placed cells                      23,935       16,847      24,159       16,851
-   lines, branches covered           100, 100%    100, 99.4%  100, 100%    100, 99.4%
-   mutants caught                    29/30, 20/20 28/30, 20/20 29/30, 20/20 28/30, 20/20
-   ================================  ===========  ==========  ===========  ==========
+   ================================  ============  ============  ============  ============
+   Figure                            Partition     Top           Partition     Top
+                                     (frozen)      (frozen)      (changed)     (changed)
+   ================================  ============  ============  ============  ============
+   verdict                           PASS          PASS          PASS          FAIL
+   setup, slow corner                55.5 ps       42.3 ps       54.9 ps       43.8 ps
+   hold, fast corner                 7.9 ps        3.6 ps        7.7 ps        2.1 ps
+   static IR drop                    0.56%         0.85%         0.56%         0.90%
+   power                             13.54 mW      65.73 mW      14.48 mW      69.69 mW
+   placed cells                      23,935        16,847        24,159        16,851
+   lines, branches covered           100, 100%     100, 99.4%    100, 100%     100, 99.4%
+   mutants caught                    29/30, 20/20  28/30, 20/20  29/30, 20/20  28/30, 20/20
+   ================================  ============  ============  ============  ============
 
 Flat timing gave 5.2 ps setup and 5.1 ps hold on the frozen design and
 5.1 ps and 5.1 ps on the changed one. The drop of both levels added was

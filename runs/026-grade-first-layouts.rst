@@ -3,9 +3,9 @@
 .. First layouts of the 1.0 GHz grade
 .. ==========================================================================
 
-========================================
+===========================================
 Run 026: First Layouts of the 1.0 GHz Grade
-========================================
+===========================================
 
 1 Run
 =====

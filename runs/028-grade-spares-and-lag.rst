@@ -21,16 +21,16 @@ aim.
 
 .. table:: Table 1. The grade's partition, flow reports
 
-   ===============================  ==========  ===========  ==============
+   ===============================  ==========  ============  ===============
    Figure                           Run 026     Spares, tied  Spares chained,
-                                                             hold aim 14 ps
-   ===============================  ==========  ===========  ==============
-   setup WNS, final (slow)          23.7 ps     43.0 ps      42.1 ps
-   hold WNS, final (fast)           8.2 ps      5.4 ps       9.2 ps
-   placed cells                     23,972      24,239       24,796
-   hold buffers                     638         670          1,254
-   SLVT share                       1.9%        0.6%         0.6%
-   ===============================  ==========  ===========  ==============
+                                                              hold aim 14 ps
+   ===============================  ==========  ============  ===============
+   setup WNS, final (slow)          23.7 ps     43.0 ps       42.1 ps
+   hold WNS, final (fast)           8.2 ps      5.4 ps        9.2 ps
+   placed cells                     23,972      24,239        24,796
+   hold buffers                     638         670           1,254
+   SLVT share                       1.9%        0.6%          0.6%
+   ===============================  ==========  ============  ===============
 
 The floorplan check passed on the placed partition: 16 chains of 523 to
 538 flops, utilization 55.1% of the area outside macros and halos. The
