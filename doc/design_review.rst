@@ -707,3 +707,96 @@ hold cells for the 40 ps either way between the clock ports, but the
 64.8 ps of hold slack on the packet counter's cells (run 025) is worth
 about 110 ps at the slow corner, more than the 68.9 ps that the counter
 needs.
+
+6 Review of Release 1.2
+=======================
+
+The plan of release 1.2 (Section 13 of the specification, with Section
+3.1 and Table 4 of "Scoria-DTE Ports and Registers") was checked by a
+reviewer who had only the requirements, the change request and the plan,
+and for the spare cells the routed netlist and spare report of release
+1.1. The reviewer worked each case of the request cycle by cycle, timed
+the event paths of release 1.1 with own constraints of the grade, and
+counted the spares by type and polarity. Table 6 lists the findings and
+the fix that the plan took. The first plan had FREEZE on ``clk``, loaded
+at both ``clk`` edges of the committing ``axi_clk`` cycle, and a word
+drained in the release cycle left the hold clear.
+
+.. list-table:: Table 6. Findings on release 1.2
+   :header-rows: 1
+   :widths: 8 9 35 30 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M-1
+     - serious
+     - A CTRL read and a CTRL write taken at the same edge e. FREEZE on
+       ``clk`` changes at edge e-1 and ENABLE at e, so with CTRL at 0x1
+       and 0x2 written, the read data sampled at e holds the old ENABLE
+       and the new FREEZE and returns 0x3, a value CTRL never held.
+     - FREEZE is a flop of the CTRL register on ``axi_clk``, loaded at e
+       with the other fields. A spare flop's clock pin moves to the
+       ``axi_clk`` leaf of a CTRL flop and the flop joins the ``axi_clk``
+       scan chain. The counters take FREEZE through a ``clk`` register
+       and see it from e+1 (Section 13.2).
+     - bench: CTRL read and write at one edge; CTRL read-back of FREEZE
+       with ENABLE and RESYNC_PERIOD under each strobe
+   * - M-2
+     - serious
+     - FREEZE as a new start point of the 14 increment paths. In release
+       1.1 the stall counter of core 2 had 37.9 ps of setup slack from
+       its event register and the reserved counter of core 3 47.6 ps.
+       A spare SDFHx1 driving about 13 gates over 60 to 80 um arrives
+       about 88 ps after the event does, so the gate at the head of the
+       chain misses by about 50 ps.
+     - The counters take FREEZE from two ``clk`` copies, each driving a
+       few gates from a ``clk`` edge as the events do. Counters whose
+       event paths had under 115 ps are held at their clock gate's
+       enable, which had 133 ps or more (Section 13.4), and so is any
+       counter whose event tree cannot be cut below M6.
+     - the ECO stage's report of every changed end before and after;
+       sign-off timing of release 1.2
+   * - M-3
+     - minor
+     - FREEZE on ``clk`` is a ``clk`` register by Table 3a, and Section
+       2.2 says writes to ``clk`` registers have no effect while
+       ``rst_n`` is in effect. A CTRL write during ``rst_n`` would set it
+       by the plan's logic and not by the table.
+     - With M-1, FREEZE is a CTRL field on ``axi_clk``, so a write during
+       ``rst_n`` loads it as it loads ENABLE (Section 3.1 and Table 4).
+     - bench: FREEZE written during ``rst_n`` alone
+   * - M-4
+     - minor
+     - The hold set by W0, a write of ECC_UNCORR with its pulse in cycle
+       p and an uncorrectable word W1 drained in p. The plan loaded W1's
+       syndrome and left the hold clear, so a corrected word W2 in p+2
+       overwrote it. W1 was then neither kept nor counted.
+     - A word drained in the release cycle is treated as after the
+       release: it loads ECC_SYND and an uncorrectable one sets the hold
+       again (Table 40). The counter still takes the written value.
+     - bench: the release row of Table 4 swept across the drain cycle,
+       with a corrected word after it
+   * - M-5
+     - minor
+     - Counted by type against Table 38, the plan's logic fits the
+       register island with no NOR-type cell to spare. Three event
+       registers (stall 0, reserved 0, reserved 2) drive their counters
+       at QN polarity only and need an OR, which takes 3 AO22 of the
+       island's 4 with the multiplexer and the read data.
+     - The plan maps each gate onto the nearest spare that can serve,
+       with stand-ins (AOI21 and AOI22 with inputs joined for NOR2, OAI21
+       and OAI22 for NAND2 or INV) and the gates of ``axi_clk`` paths in
+       the spine island. The run record counts the cells by island and
+       type.
+     - the plan's table of spares by island and master
+
+The reviewer's other cases found no fault: a write that leaves
+ECC_UNCORR nonzero releases the hold, the counter's enable decodes the
+write pulse without strobes, a word with one correctable and one
+uncorrectable half counts one in each counter and sets the hold, each
+reset alone and the first access after it follow Table 3 of the
+specification, and a moved load can be cut at M1 and V1, so that M6, M7,
+V5 and V6 need not change.

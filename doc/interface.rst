@@ -160,6 +160,62 @@ handshake of a reserved type, whether tracing is on or off.
 ``s_axi_bvalid`` and ``s_axi_rvalid`` are low in every cycle in which
 ``axi_rst_n`` holds the register block in reset, like the AXI readies.
 
+3.1 Release 1.2
+---------------
+
+Release 1.2 adds CTRL[1] FREEZE and a hold of ECC_SYND. Table 3a gives the
+changed fields. Every other field and register is as in Table 3.
+
+.. table:: Table 3a. Fields changed in release 1.2
+
+   ==========  ===========  ======  =========  =========  ====================================================
+   Offset      Name         Access  Clock      Reset      Fields
+   ==========  ===========  ======  =========  =========  ====================================================
+   0x000       CTRL         RW      axi_clk    axi_rst_n  [1] FREEZE: while 1, the 14 event counters count no
+                                                          event
+   0x010       ECC_SYND     RO      clk        rst_n      as in Table 3, held from the first uncorrectable
+                                                          word until a write of ECC_UNCORR
+   ==========  ===========  ======  =========  =========  ====================================================
+
+FREEZE stops ECC_CORR, ECC_UNCORR and the three counters of each core.
+They keep their values and count no event, and a register write still
+loads them. FREEZE is a CTRL field like ENABLE. A CTRL write taken at edge
+e with strobe 0 set loads it at e, ``axi_rst_n`` returns it to 0 with the
+rest of CTRL, and ``rst_n`` leaves it as written. The counters see FREEZE
+one ``clk`` cycle later, from cycle e+1. An event that reaches its counter
+in cycle c, as Table 3b gives, is dropped if FREEZE read 1 in cycle c-1.
+A write that sets FREEZE at edge e therefore drops every event that
+reaches a counter in cycle e+1 or later, and a write that clears it counts
+them again from cycle e+1.
+
+.. table:: Table 3b. Cycle in which an event reaches its counter
+
+   ===============  =================================================  =================
+   Counter          Event                                              Reaches it in
+   ===============  =================================================  =================
+   CORE_STALLS[K]   cycle c with ``retK_valid`` high, ``retK_ready``   c+1
+                    low
+   CORE_RSVD[K]     handshake of a reserved type in cycle c            c+1
+   CORE_PKTS[K]     packet pushed by partition K in cycle c            c+1
+   ECC_CORR         word drained in cycle d with correctable halves    d
+   ECC_UNCORR       word drained in cycle d with uncorrectable halves  d
+   ===============  =================================================  =================
+
+ECC_SYND keeps the syndrome of the first uncorrectable word drained since
+the hold was last released. A drained word with an error loads ECC_SYND
+only while the hold is clear, and an uncorrectable word sets the hold. A
+write of ECC_UNCORR releases it, whatever its data and strobes, in the
+cycle of the write's ``clk`` pulse. In that cycle a drained word with an
+error loads ECC_SYND, and an uncorrectable one sets the hold again.
+``rst_n`` clears the hold with ECC_SYND. The hold does not depend on
+FREEZE. Bits of CTRL other than ENABLE, FREEZE and RESYNC_PERIOD read 0.
+
+A word with one correctable and one uncorrectable half cannot be made at
+the ports, because INJECT flips two bits of a word and such a word needs
+three. A change of FREEZE cannot fall in the cycle of another register
+write's ``clk`` pulse while the manager has one write outstanding. Table 4
+gives both outcomes all the same.
+
 4 Requests that Meet
 ====================
 
@@ -332,3 +388,46 @@ testbench must accept both.
        Operations accepted before the rise reaches the partitions carry the
        traced bit at 0 and are not traced.
      - 2.2, 3.7, 4.6
+   * - A write of ECC_UNCORR whose ``clk`` pulse is in cycle p and an
+       uncorrectable word drained in cycle p (release 1.2)
+     - The write wins for the counter. ECC_UNCORR takes the written bytes
+       and does not count the word. The hold is released in cycle p, so
+       the word's syndrome is loaded into ECC_SYND at edge p+1, and the
+       word sets the hold again. Later words with errors do not load
+       ECC_SYND until the next write of ECC_UNCORR.
+     - 3.1
+   * - A write of ECC_UNCORR that leaves it nonzero (release 1.2)
+     - The hold is released as by any write of ECC_UNCORR. STATUS.UNCORR
+       reads 1, and the next drained word with an error loads ECC_SYND.
+     - 3.1
+   * - One drained word with one correctable and one uncorrectable half
+       (release 1.2)
+     - ECC_CORR and ECC_UNCORR each count 1. If the hold is clear,
+       ECC_SYND loads both halves' syndromes and the hold is set. The word
+       goes to the funnel as the error marker.
+     - 3.1
+   * - A CTRL write that changes FREEZE, a counter's write pulse and an
+       event of that counter, all in one ``clk`` cycle (release 1.2)
+     - The counter loads the written bytes, bytes without a strobe keep
+       their value, and the event is not counted, whatever FREEZE reads.
+       Other counters' events in that cycle are counted only if FREEZE
+       reads 0 in it.
+     - 3.1
+   * - An AXI read of CTRL and a CTRL write that changes FREEZE, both
+       taken at edge e (release 1.2)
+     - The order is free. The read returns every field of CTRL from before
+       the write or every field from after it, never a mix.
+     - 3.1
+   * - ``rst_n`` alone in mid-traffic with FREEZE at 1 (release 1.2)
+     - The counters, ECC_SYND and the hold are reset as in release 1.1,
+       and FREEZE stays 1, so the counters stay at 0 after reset until
+       FREEZE is cleared. A CTRL write while ``rst_n`` is in effect loads
+       FREEZE. An AXI write in the first cycle after reset loads a counter
+       as usual.
+     - 3.1
+   * - ``axi_rst_n`` alone in mid-traffic with FREEZE at 1 (release 1.2)
+     - FREEZE is 0 from cycle k+2 with the rest of CTRL, so the counters
+       count again one ``clk`` cycle later. The counters, ECC_SYND and the hold
+       keep their values. A CTRL write taken at the first edge after reset
+       sets FREEZE again at that edge.
+     - 3.1

@@ -1974,3 +1974,203 @@ may leave a partition 300 + 20 = 320 ps after the top's registers, which
 leaves 30 ps for the port buffer and wire to the top's edge. The hold ECO
 holds the top's outputs 10 ps stricter, release 1.0's 30 ps less the
 20 ps by which the lag is shorter.
+
+13 Release 1.2: Register Change in Metal
+========================================
+
+Release 1.2 changes two registers of the top of the 1.0 GHz grade. Its
+base layers are those of release 1.1, as after a base-layer tape-out, so
+the change is made on the spare cells of Section 12.4 in metal alone. The
+partition is release 1.1's and does not change. "Scoria-DTE Ports and
+Registers", Section 3.1, gives both changes as software sees them, and its
+Table 4 the cases where requests meet.
+
+13.1 ECC_SYND Hold
+------------------
+
+In releases 1.0 and 1.1 every drained word with an error loads ECC_SYND,
+so the corrected words drained after an uncorrectable one overwrite its
+syndrome before software can read it. Release 1.2 adds a hold flop
+(``synd_hold``, ``clk``, ``rst_n``). A drained word that is uncorrectable
+in either half sets it, and while it is set no drained word loads
+ECC_SYND, so ECC_SYND keeps the syndrome of the first uncorrectable word
+since the hold was last released. A write of ECC_UNCORR releases the hold,
+whatever its data and strobes. The hold does not depend on FREEZE.
+
+The write of ECC_UNCORR takes effect in the cycle of its ``clk`` pulse
+(cycle e+1 for a write taken at edge e, Section 2.1). In that cycle the
+hold is already released, so a drained word with an error loads ECC_SYND,
+and an uncorrectable word sets the hold again. ECC_UNCORR takes the
+written value and does not count that word, as Section 4.8 says, but its
+syndrome is kept. Table 40 gives the rules for a word drained in cycle d,
+whose events reach the registers in that cycle.
+
+.. table:: Table 40. ECC_SYND and its hold for a word drained in cycle d
+
+   ==============================================  ===================  ====================
+   Condition in cycle d                            ECC_SYND at d+1      Hold at d+1
+   ==============================================  ===================  ====================
+   Word with an error, hold clear                  loaded               set if uncorrectable
+   Word with an error, hold set                    kept                 set
+   Write pulse of ECC_UNCORR, word with an error   loaded               set if uncorrectable
+   Write pulse of ECC_UNCORR, no word with error   kept                 clear
+   No word with an error, no write pulse           kept                 kept
+   ==============================================  ===================  ====================
+
+13.2 CTRL.FREEZE
+----------------
+
+CTRL[1] is FREEZE. While it reads 1, the 14 event counters (ECC_CORR,
+ECC_UNCORR and CORE_PKTS, CORE_STALLS and CORE_RSVD of each core) count no
+event and keep their values, so that software reads a consistent set. A
+register write still loads a counter while frozen, with the rules of
+Section 4.8.
+
+FREEZE is a flop of the CTRL register, clocked by ``axi_clk`` and reset by
+``axi_rst_n`` like the rest of CTRL, so ``rst_n`` leaves it as written, a
+write while ``rst_n`` is in effect sets it, and a read of CTRL returns it
+with ENABLE and RESYNC_PERIOD of the same edge. A CTRL write taken at
+``axi_clk`` edge e with strobe 0 set loads it at e.
+
+The counters take FREEZE through one ``clk`` register
+(``counting_freeze``), which follows it in every cycle and so needs no
+reset of its own. The paths from FREEZE to that register have one ``clk``
+period, as every ``axi_clk`` to ``clk`` path has (Section 2.1), and the
+register starts the gating of the counters at a ``clk`` edge, as the
+events themselves do. The counters therefore see a new value from cycle
+e+1. An event that reaches its counter in cycle c is dropped if
+``counting_freeze`` reads 1 in cycle c. Table 41 gives the cycle in which
+each kind of event reaches its counter. A CTRL write taken at edge e that
+sets FREEZE drops every event that reaches a counter in cycle e+1 or
+later, and one that clears FREEZE counts every event that reaches a
+counter from cycle e+1.
+
+.. table:: Table 41. Cycle in which an event reaches its counter
+
+   ===============  =================================================  =================
+   Counter          Event                                              Reaches it in
+   ===============  =================================================  =================
+   CORE_STALLS[K]   cycle c with ``retK_valid`` high, ``retK_ready``   c+1
+                    low
+   CORE_RSVD[K]     handshake of a reserved type in cycle c            c+1
+   CORE_PKTS[K]     packet pushed by partition K in cycle c            c+1
+   ECC_CORR         word drained in cycle d with correctable halves    d
+   ECC_UNCORR       word drained in cycle d with uncorrectable halves  d
+   ===============  =================================================  =================
+
+With ``axi_rst_n`` sampled low at ``axi_clk`` edge k, FREEZE is 0 from
+cycle k+2 with the rest of CTRL (Table 3), the counters see it one ``clk``
+cycle later, and it stays 0 until written.
+
+13.3 Requests that Meet
+-----------------------
+
+Table 4 of "Scoria-DTE Ports and Registers" gives the outcomes. They
+follow from the rules above without exception.
+
+- A write of ECC_UNCORR and an uncorrectable word drained in one cycle.
+  The write wins for the counter, which does not count the word. The
+  hold is released in that cycle, so the word's syndrome is loaded and
+  the word sets the hold again.
+- A write that leaves ECC_UNCORR nonzero releases the hold all the same.
+- A word with one correctable and one uncorrectable half counts one in
+  each counter, loads both halves' syndromes and sets the hold.
+- A counter write, an event of that counter and a change of FREEZE in one
+  cycle. The write loads the written bytes and the event is not counted,
+  whatever FREEZE reads.
+- A read of CTRL and a CTRL write that changes FREEZE, taken at the same
+  edge. The read returns every field from before the write or every
+  field from after it, as for any register (Section 2.1).
+- ``rst_n`` alone clears the counters, ECC_SYND and the hold and leaves
+  FREEZE as written, so a frozen set of counters restarts at 0 and stays
+  frozen. ``axi_rst_n`` alone clears FREEZE and leaves the counters, the
+  hold and ECC_SYND.
+
+13.4 Implementation on the Spare Cells
+--------------------------------------
+
+The RTL change adds ``ctrl_freeze`` to the CTRL register of ``u_reg_axi``
+and to its read data, and ``counting_freeze`` and ``synd_hold`` to
+``u_reg_clk``. Every counter's increment is forced to 0 while
+``counting_freeze`` is 1, and ECC_SYND's load takes the hold. The patch is
+applied after the resynchronization patches, so that releases 1.0 and 1.1
+build unchanged.
+
+The ECO is a stage on release 1.1's routed top. It maps the change onto
+spare cells, reconnects their pins and routes the changed nets, and it
+adds, removes, resizes and moves no cell. The fill stays as it is. Every
+object is found by query of the routed database, never by a generated
+name. Registers and ports are found by their RTL names. A signal that the
+routed netlist holds only inside a cone is found by the fan-out of a named
+register, or by evaluating the cones of the nets near a named register
+over every value of their support, at most 16 registers, against the
+RTL's function of that signal. Before any edit the stage applies the plan
+to a copy of the netlist and evaluates every new input of a flop, every
+gated event and every clock gate's enable against the RTL's function
+over every value of its inputs, and it shows that no path from an event
+to its counter avoids the gate.
+
+Each counter's events are gated where the event leaves its register:
+those loads of the register's output, or of the buffers and inverters
+behind it, whose fan-out reaches only that counter move to a gated net,
+and the scan input and every other load stay. A counter is instead held
+at its clock gate, whose enable opens only while not frozen or for a write
+or the reset, where its event path had under 115 ps of setup slack in
+release 1.1, or where every cut of its event's tree would touch a net with
+wires on M6 or above. The events of the ECC counters are gated on the
+count bits of the drained word, because ``drain_valid`` has wires on M6.
+Table 42 gives the logic that the stage made (run 033).
+
+.. table:: Table 42. Logic of the change on the spares (run 033)
+
+   ================================  =================================================  ======
+   Function                          Logic                                              Spares
+   ================================  =================================================  ======
+   FREEZE                            SDFHx1 on the ``axi_clk`` leaf of the CTRL flops,  1
+                                     chained behind RESYNC_PERIOD[7]
+   FREEZE input                      NOR2 and AO22 multiplexer, spine island            2
+   FREEZE, true output               INVx2                                              1
+   ``counting_freeze``               two SDFHx1 on ``clk``, input through four BUFx2    7
+                                     for hold, one inverter
+   Counters held at the clock gate   OAI21 and inverter (stall 0 and 2, reserved 2,     14
+                                     packets 0, 1 and 2), AO22 (reserved 3, corrected)
+   Counters gated at the event       NOR2 or NAND2 (stall 1 and 3, reserved 1,          9
+                                     packets 3), NOR2 and inverter (reserved 0), AO22
+                                     and NOR2 with inverter (uncorrectable count bits)
+   ``synd_hold``                     SDFHx1, four NOR2 stand-ins                        5
+   ECC_SYND error flag               AO22 as an OR                                      1
+   CTRL[1] read data                 NOR2, AO22 in the spine island                     2
+   all                                                                                  42
+   ================================  =================================================  ======
+
+The register island gives 39 of its 48 spares and the spine island, about
+100 um east, 3 gates of the paths with an ``axi_clk`` period. The new nets
+are routed on M2 to M4 with their guides on those layers, and every other
+net is held while the router runs. The router still moves a standing wire
+where it lies over a spare's pins, and where the low layers round it are
+full it moves that wire up to M6. The stage then plans again without the
+spares that such a wire crossed, until M6, M7, V5 and V6 keep every shape,
+at most four times. The changed nets join existing wires on M5 in a few
+places, so V4 and M5 change with them, and the run record lists them.
+
+Every new path is timed at both corners. The paths from the AXI side into
+the counting copies have one ``clk`` period, as every ``axi_clk`` to
+``clk`` path has (Section 2.1). FREEZE's ``axi_clk`` leaf is about 80 ps
+earlier than the copies' ``clk`` leaves at the fast corner, so four spare
+buffers keep that path's hold above Section 12.5's margin. Any hold repair
+that the new paths need uses spare buffers and wire only.
+
+13.5 Verification and Sign-off
+------------------------------
+
+The reference model and the testbench are patched apart from the RTL,
+from this section and "Scoria-DTE Ports and Registers". The testbench of
+release 1.1 stays as it is, and the patched bench adds directed cases for
+every row of Table 4 that this release adds and for each reset alone. The
+sign-off configuration ``dte_top_1g_metal`` takes the grade's limits and
+release 1.1's final top as its frozen start, and keeps its ports, pins,
+pin order, outline and base layers, and the routing layers that the
+change leaves unchanged. Its equivalence check compares the final netlist
+with the synthesis of the patched RTL. ``make signoff-metal`` builds the
+change from release 1.1's routed top and runs the sign-off of both levels
+and the project's checks on the changed layout.
