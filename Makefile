@@ -97,7 +97,7 @@ export SYNTH_PARAMETERS = $(if $(and $(FIFO_DEPTH),$(filter dte_encoder,$(LEVEL)
 # --------------------------------------------------------------------------
 # Entry points
 # --------------------------------------------------------------------------
-.PHONY: help ci ci-lane bench verify early equiv model signoff clean FORCE synth test-model eco-bench
+.PHONY: help ci ci-lane bench verify early equiv model signoff clean FORCE synth test-model eco-bench metal-bench
 
 help:
 	@echo "make synth|floorplan|place|cts|route|final [LEVEL=$(LEVELS)]"
@@ -168,8 +168,10 @@ endif
 -include flow/stages.mk
 include flow/top.mk
 include eco/eco.mk
+include eco/metal.mk
 include flow/eco/eco.mk
 include flow/eco/top.mk
+include flow/metal.mk
 
 # --------------------------------------------------------------------------
 # Checks
@@ -195,6 +197,12 @@ eco-bench: | build
 	$(MAKE) --no-print-directory eco-src
 	signoff run -j $(THREADS) signoff/dte_encoder_eco.toml --only lock,design,bench \
 	    --out $(SIGNOFF_OUT)-bench-dte_encoder_eco
+
+# The bench of release 1.2 on its patched copy
+metal-bench: | build
+	$(MAKE) --no-print-directory metal-src
+	signoff run -j $(THREADS) signoff/dte_top_1g_metal.toml --only lock,design,bench \
+	    --out $(SIGNOFF_OUT)-bench-dte_top_1g_metal
 
 # The bench with coverage and mutants, as CI runs it
 verify: | build
