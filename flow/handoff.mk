@@ -6,12 +6,23 @@
 # The hand-off takes the ECO layouts of both levels. With GRADE set, it
 # takes the grade's own layouts from build/GRADE/ instead, and release
 # 1.0's changed partition as well, whose pins the grade's must match.
-# handoff-layouts brings each of them up to date first, in the order that
-# make signoff and make signoff-1g build them; the stages are redone only
-# where their inputs changed.
+# METAL=1 with GRADE=1g takes release 1.2, the grade's top after the
+# metal ECO, with the grade's partition. handoff-layouts brings each of
+# them up to date first, in the order that make signoff, make signoff-1g
+# and make signoff-metal build them; the stages are redone only where
+# their inputs changed.
 
+METAL           ?=
+ifeq ($(METAL),1)
+ifneq ($(GRADE),1g)
+$(error METAL=1 is release 1.2 of the 1.0 GHz grade; give GRADE=1g as well)
+endif
+HANDOFF         := build/metal/handoff
+HANDOFF_CHECKS  := build/metal/handoff_checks
+else
 HANDOFF         := build/$(if $(GRADE),$(GRADE)/)handoff
 HANDOFF_CHECKS  := build/$(if $(GRADE),$(GRADE)/)handoff_checks
+endif
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES   := func shift
 
@@ -19,7 +30,8 @@ HANDOFF_MODES   := func shift
 # Changed layouts
 # --------------------------------------------------------------------------
 # Release 1.0 is the ECO on the frozen layouts. A grade is built anew from
-# the changed design, and its top ends in a hold ECO of its own.
+# the changed design, and its top ends in a hold ECO of its own. Release
+# 1.2 is the grade's top after the metal ECO on that database.
 ifeq ($(GRADE),)
 HANDOFF_PARTITION_BUILD := build/eco/$(TOP_PARTITION)
 HANDOFF_TOP_BUILD       := build/eco/$(TOP_DESIGN)
@@ -27,7 +39,14 @@ else
 HANDOFF_PARTITION_BUILD := $(TOP_PARTITION_BUILD)
 HANDOFF_TOP_BUILD       := $(TOP_BUILD_DIR)
 endif
-HANDOFF_TOP_LAYOUT      := $(foreach file,odb spef,$(HANDOFF_TOP_BUILD)/eco/eco.$(file))
+ifeq ($(METAL),1)
+HANDOFF_TOP_STAGE       := $(METAL_BUILD)/metal
+HANDOFF_TOP_VIEWS       := $(METAL_BUILD)/views
+else
+HANDOFF_TOP_STAGE       := $(HANDOFF_TOP_BUILD)/eco/eco
+HANDOFF_TOP_VIEWS       := $(HANDOFF_TOP_BUILD)/views
+endif
+HANDOFF_TOP_LAYOUT      := $(foreach file,odb spef,$(HANDOFF_TOP_STAGE).$(file))
 
 handoff_require = @for file in $(1); do \
     test -s "$$file" || { echo "$@: missing or empty $$file" >&2; exit 1; }; done
@@ -37,12 +56,27 @@ handoff_require = @for file in $(1); do \
 # --------------------------------------------------------------------------
 # One session a corner, with the top's cells and the changed partition's
 # model of that corner. The slow session writes the abstract as well.
-HANDOFF_TOP_VIEWS         := $(HANDOFF_TOP_BUILD)/views
 HANDOFF_TOP_LIBS_slow     = $(TOP_SLOW_LIBS)
 HANDOFF_TOP_LIBS_typical  = $(subst _SS_,_TT_,$(TOP_SLOW_LIBS))
 HANDOFF_TOP_LIBS_fast     = $(TOP_FAST_LIBS)
 HANDOFF_TOP_LIBERTY       = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_VIEWS)/$(TOP_DESIGN).$(corner).lib)
 HANDOFF_TOP_LEF           = $(HANDOFF_TOP_VIEWS)/$(TOP_DESIGN).lef
+
+# The view script reads the stage eco of its build folder. Release 1.2's
+# database and extraction are linked under that name in a folder of
+# their own, so that the script stays as releases 1.0 and 1.1 run it.
+ifeq ($(METAL),1)
+HANDOFF_VIEW_BUILD        := $(HANDOFF_TOP_VIEWS)/stage
+HANDOFF_VIEW_LINKS        := $(foreach file,odb spef,$(HANDOFF_VIEW_BUILD)/eco/eco.$(file))
+
+$(HANDOFF_VIEW_LINKS):
+	@mkdir -p $(@D)
+	ln -sfr $(HANDOFF_TOP_STAGE)$(suffix $@) $@
+
+$(HANDOFF_TOP_LIBERTY): | $(HANDOFF_VIEW_LINKS)
+else
+HANDOFF_VIEW_BUILD        := $(HANDOFF_TOP_BUILD)
+endif
 
 #   $(1) corner
 define handoff_top_view
@@ -54,7 +88,7 @@ $(HANDOFF_TOP_VIEWS)/inputs.$(1).sha256: FORCE
 	    --set "tool=$$(PNR_VERSION)" --set "settings=$$(TOP_SETTINGS)" --set "libraries=$$(HANDOFF_TOP_LIBS_$(1))"
 
 $(HANDOFF_TOP_VIEWS)/$(TOP_DESIGN).$(1).lib: $(HANDOFF_TOP_VIEWS)/inputs.$(1).sha256
-	TOP_BUILD_DIR=$(HANDOFF_TOP_BUILD) VIEWS_DIR=$(HANDOFF_TOP_VIEWS) VIEW_CORNER=$(1) \
+	TOP_BUILD_DIR=$(HANDOFF_VIEW_BUILD) VIEWS_DIR=$(HANDOFF_TOP_VIEWS) VIEW_CORNER=$(1) \
 	    VIEW_LIBS="$$(HANDOFF_TOP_LIBS_$(1))" VIEW_PARTITION_LIB=$(HANDOFF_PARTITION_BUILD)/views/$(TOP_PARTITION).$(1).lib \
 	    $$(PNR) flow/eco/top_views.tcl 2>&1 | tee $(HANDOFF_TOP_VIEWS)/$(1).log
 	@test -s $$@
@@ -90,14 +124,14 @@ HANDOFF_COPIES = \
     $(foreach corner,$(HANDOFF_CORNERS), \
         $(HANDOFF_PARTITION).$(corner).lib=$(HANDOFF_PARTITION_BUILD)/views/$(TOP_PARTITION).$(corner).lib \
         $(HANDOFF_PARTITION).$(corner).spef=$(HANDOFF_PARTITION_BUILD)/final/$(TOP_PARTITION).$(corner).spef) \
-    $(HANDOFF_TOP).gds=$(HANDOFF_TOP_BUILD)/eco/eco.gds \
+    $(HANDOFF_TOP).gds=$(HANDOFF_TOP_STAGE).gds \
     $(HANDOFF_TOP).lef=$(HANDOFF_TOP_LEF) \
-    $(HANDOFF_TOP).v=$(HANDOFF_TOP_BUILD)/eco/eco.v \
-    $(HANDOFF_TOP).odb=$(HANDOFF_TOP_BUILD)/eco/eco.odb \
-    $(HANDOFF_TOP).def=$(HANDOFF_TOP_BUILD)/eco/eco.def \
+    $(HANDOFF_TOP).v=$(HANDOFF_TOP_STAGE).v \
+    $(HANDOFF_TOP).odb=$(HANDOFF_TOP_STAGE).odb \
+    $(HANDOFF_TOP).def=$(HANDOFF_TOP_STAGE).def \
     $(foreach corner,$(HANDOFF_CORNERS), \
         $(HANDOFF_TOP).$(corner).lib=$(HANDOFF_TOP_VIEWS)/$(TOP_DESIGN).$(corner).lib \
-        $(HANDOFF_TOP).$(corner).spef=$(HANDOFF_TOP_BUILD)/eco/eco.spef)
+        $(HANDOFF_TOP).$(corner).spef=$(HANDOFF_TOP_STAGE).spef)
 HANDOFF_SOURCES = $(foreach copy,$(HANDOFF_COPIES),$(word 2,$(subst =, ,$(copy))))
 
 # The partition's abstract is the top's own, written from the changed
@@ -143,7 +177,7 @@ HANDOFF_TITLE = Scoria-DTE hand-off views with periodic resynchronization
 HANDOFF_NOTES = \
     --note '*.slow.*=SS 0.63 V 100 C' --note '*.typical.*=TT' --note '*.fast.*=FF' \
     --note '*.spef=extracted with the one set of RC rules of the kit' \
-    --note '$(TOP_DESIGN)/*.spef=one extraction, eco.spef, under each corner name' \
+    --note '$(TOP_DESIGN)/*.spef=one extraction, $(notdir $(HANDOFF_TOP_STAGE)).spef, under each corner name' \
     --note '$(TOP_DESIGN)/*.lib=partitions timed with the $(TOP_PARTITION) model of the same corner' \
     --note '$(TOP_DESIGN)/*.gds=partitions merged, SRAM macros as empty cells' \
     --note '$(TOP_PARTITION)/*.gds=SRAM macros as empty cells' \
@@ -155,6 +189,15 @@ HANDOFF_NOTES += \
     --note '$(TOP_DESIGN)/*.lef=abstract of the ECO database, each layer closed past a 1 um edge band' \
     --note '*.sdc=sourced project files written in place' \
     --note '*.odb=ECO database of the router' --note '*.def=ECO database as DEF'
+else ifeq ($(METAL),1)
+HANDOFF_TITLE := $(HANDOFF_TITLE), 1.0 GHz grade, release 1.2
+HANDOFF_NOTES += \
+    --note '$(TOP_DESIGN)/*.lef=abstract of the database after the metal ECO, each layer closed past a 1 um edge band' \
+    --note '*.sdc=sourced project files written in place' \
+    --note '*.sdc=1.0 GHz grade, clk 1,000 ps and axi_clk 2,000 ps' \
+    --note '$(TOP_PARTITION)/*.odb=final database of the router' --note '$(TOP_PARTITION)/*.def=final database as DEF' \
+    --note '$(TOP_DESIGN)/*.odb=database of the router after the metal ECO on the hold ECO of release 1.1' \
+    --note '$(TOP_DESIGN)/*.def=database after the metal ECO as DEF'
 else
 HANDOFF_TITLE := $(HANDOFF_TITLE), 1.0 GHz grade
 HANDOFF_NOTES += \
@@ -259,6 +302,13 @@ handoff-layouts:
 	$(MAKE) --no-print-directory GRADE= LEVEL=dte_top final
 	$(MAKE) --no-print-directory GRADE= LEVEL=dte_encoder eco-src eco-partition
 	$(MAKE) --no-print-directory GRADE= LEVEL=dte_top eco-top
+else ifeq ($(METAL),1)
+handoff-layouts:
+	$(MAKE) --no-print-directory GRADE=1g LEVEL=dte_encoder final views
+	$(MAKE) --no-print-directory GRADE=1g LEVEL=dte_top final
+	$(MAKE) --no-print-directory GRADE=1g LEVEL=dte_top metal-src metal-top
+	$(MAKE) --no-print-directory GRADE= METAL= LEVEL=dte_encoder final views
+	$(MAKE) --no-print-directory GRADE= METAL= LEVEL=dte_encoder eco-src eco-partition
 else
 handoff-layouts:
 	$(MAKE) --no-print-directory GRADE=$(GRADE) LEVEL=dte_encoder final views
