@@ -220,7 +220,7 @@ model:
 # flow steps and the grade's steps share no files but the patched sources,
 # which are made first, so they run side by side in three lanes, each with
 # its own log, printed once all have ended.
-CI_BENCH_STEPS   = verify eco-bench
+CI_BENCH_STEPS   = verify eco-bench metal-bench
 CI_FLOW_STEPS    = test-model check-cases synth-dte_encoder equiv-dte_encoder \
                    early-dte_encoder synth-dte_top early-dte_top check-reset-x landing-log \
                    check-inv-latency $(CI_TARGETS)
