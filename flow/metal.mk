@@ -127,9 +127,10 @@ $(METAL_PICTURES): $(METAL_BUILD)/metal.odb flow/metal/picture.tcl
 	    $(METAL_BUILD)/edits.tcl | sort -u > $(basename $@).nets
 	METAL_PICTURE_DEF=$(METAL_PICTURE_DEF) METAL_PICTURE=$@ METAL_PICTURE_CELLS='spare_registers_*' \
 	METAL_PICTURE_NETS=$(basename $@).nets \
-	METAL_PICTURE_MARGIN=4 METAL_PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	METAL_PICTURE_MARGIN=3 METAL_PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -no_splash flow/metal/picture.tcl 2>&1 | tee $(basename $@).log
 	@test -f $@
+	convert $@ -colors 32 PNG8:$@
 
 metal-pictures: $(METAL_PICTURES)
 
