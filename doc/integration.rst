@@ -211,7 +211,9 @@ Table 8 gives the 72 chains of the top.
    ``scan_in[71]``           top, ``axi_clk`` domain     axi_clk
    ========================  ==========================  =========
 
-Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. In release 1.2 the
+spare flop that holds CTRL.FREEZE leaves its ``clk`` chain and joins the
+``axi_clk`` chain 71, so each of those two chains changes by one flop.
 
 5 Hand-off
 ==========
@@ -324,6 +326,19 @@ release 1.0's: the outline, the pins and their order match
 The 17 inputs and 4 outputs without arcs (``scan_en``, the unused address
 bits and the tied responses) have no path to or from a register in flat
 timing either.
+
+5.2 Release 1.2
+---------------
+
+Release 1.2 is the grade's top changed in metal alone on its spare cells
+(Section 13 of the specification). Its pins, outline, cells and
+placements are those of release 1.1, and so are its port budgets and
+clocks. ``make handoff GRADE=1g METAL=1`` writes the views of Table 9 for
+the changed top into ``build/metal/handoff`` with the partition of
+release 1.1, and runs the checks of Section 5.1 on them. The ECO database
+is the changed top's ``metal.odb`` and ``metal.def``. Software sees CTRL[1]
+FREEZE and the ECC_SYND hold of "Scoria-DTE Ports and Registers",
+Section 3.1.
 
 6 Power
 =======
