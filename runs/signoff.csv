@@ -111,6 +111,32 @@ dte_top_1g,setup_slack_ns,0.024329
 dte_top_1g,synth_cells,12014
 dte_top_1g,timed_endpoints,19711
 dte_top_1g,wire_length_um,165535
+dte_top_1g_metal,bench_cycles,8343
+dte_top_1g_metal,bench_load_rate_pct,100
+dte_top_1g_metal,bench_load_rate_pct_n0,100
+dte_top_1g_metal,bench_load_rate_pct_n1,8
+dte_top_1g_metal,bench_load_rate_pct_n12,95.5
+dte_top_1g_metal,bench_load_rate_pct_n16,100
+dte_top_1g_metal,bench_load_rate_pct_n2,15.9
+dte_top_1g_metal,bench_load_rate_pct_n255,100
+dte_top_1g_metal,bench_load_rate_pct_n32,100
+dte_top_1g_metal,bench_load_rate_pct_n4,31.8
+dte_top_1g_metal,bench_load_rate_pct_n8,63.6
+dte_top_1g_metal,bench_mean_packet_bytes,9.1
+dte_top_1g_metal,bench_miss_rate,0.321
+dte_top_1g_metal,bench_store_rate,0.702
+dte_top_1g_metal,cell_area_um2,2402.81
+dte_top_1g_metal,core_area_um2,73989
+dte_top_1g_metal,die_area_um2,73989
+dte_top_1g_metal,excepted_endpoints,0
+dte_top_1g_metal,exceptions,1
+dte_top_1g_metal,hold_slack_ns,0.007965
+dte_top_1g_metal,period_ns,1
+dte_top_1g_metal,power_mw,73.3265
+dte_top_1g_metal,setup_slack_ns,0.024177
+dte_top_1g_metal,synth_cells,11957
+dte_top_1g_metal,timed_endpoints,19719
+dte_top_1g_metal,wire_length_um,167322
 dte_top_eco,bench_cycles,8343
 dte_top_eco,bench_load_rate_pct,100
 dte_top_eco,bench_load_rate_pct_n0,100
