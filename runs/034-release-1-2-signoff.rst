@@ -115,7 +115,28 @@ with other work, so their times are long.
 5 Record and Hand-off
 =====================
 
-RECORD_RESULT
+``signoff run --record`` on the build of Section 3 wrote 26 figures of
+the changed top to ``runs/signoff.csv`` and gave SIGNOFF PASS with
+``record`` not applicable. ``signoff run --release`` on the same build
+then gave:
+
+::
+
+   SIGNOFF PASS dte_top_1g_metal: 31 passed; not applicable: antenna, rebuilt, faults
+
+With the row committed (829a603), ``make signoff-metal
+METAL_SIGNOFF_FLAGS=--release THREADS=8`` ran once more in a fresh clone
+of 829a603 with an empty build folder: the target exited 0 in 40 minutes
+with every project check passing and
+
+::
+
+   SIGNOFF PASS dte_encoder_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dte_top_1g_metal: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its ``record`` check found every figure equal to the recorded row, so the
+figures of Table 1 are those of this run too. Release 1.2 is commit
+829a603.
 
 ``make handoff GRADE=1g METAL=1`` in the same clone wrote release 1.2's
 28 views and their manifest in 169 s (the partition's and the top's

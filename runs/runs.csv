@@ -73,5 +73,6 @@ run,level,stage,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 032c,dte_top_eco,signoff,43.8,0.0,2.1,0,0,,16851,bdec578,make signoff --release in a fresh clone with the lock beside it; all four configurations SIGNOFF PASS; record equal to run 024
 033,dte_top_1g_metal,eco,5.7,0.0,10.1,0,0,,16825,e719d6e,metal ECO on release 1.1's top; 45 spare cells; 110 nets rerouted; M6 to M9 and V5 to V8 unchanged; flow's own extraction
 034a,dte_top_1g_metal,signoff,24.2,0.0,8.0,0,0,2402.8,16825,b01d358,make signoff-metal --release in a fresh clone; all checks pass but record (no row yet); flat 5.7 and 5.1 ps
+034d,dte_top_1g_metal,signoff,24.2,0.0,8.0,0,0,2402.8,16825,829a603,make signoff-metal --release in a fresh clone with the record; both SIGNOFF PASS (29 and 31 passed); exit 0
 034b,dte_top_1g,signoff,24.3,0.0,7.9,0,0,2402.8,16825,e719d6e,make signoff-1g --release in a fresh clone; both SIGNOFF PASS; equal to run 030
 034c,dte_top_eco,signoff,43.8,0.0,2.1,0,0,,16851,e719d6e,make signoff --release in a fresh clone; all four SIGNOFF PASS; record equal to run 024
