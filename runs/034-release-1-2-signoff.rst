@@ -151,4 +151,5 @@ at the slow corner and 3.6 ps at the fast one (``scan_in[19]`` setup).
 
 ``.ci/run`` in a fresh clone of 400d9d8 with an empty HOME passed all 23
 steps, the patched bench of release 1.2 among them, in 862 s while the
-release runs used the machine.
+release runs used the machine, and in a fresh clone of 384c421 in 605 s
+with the machine to itself.
