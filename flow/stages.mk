@@ -43,9 +43,14 @@ export $(LAYOUT_SETTING_NAMES)
 # and .def under $(BUILD)/STAGE/. A stage is redone only when the content
 # of its inputs (database, scripts, settings, tool) changed.
 #   $(1) stage   $(2) script   $(3) inputs
+# A grade may run its own copy of a stage's script, named by
+# LAYOUT_SCRIPT_<script>, with the files that it reads besides in
+# LAYOUT_SCRIPT_INPUTS_<script>.
+layout_script = $(or $(LAYOUT_SCRIPT_$(1)),flow/$(1).tcl)
+
 define layout_stage
 $(BUILD)/$(1)/inputs.sha256: $(3) FORCE
-	@$$(STAMP) $$@ $(3) flow/$(2).tcl $(LAYOUT_SCRIPT_COMMON) $(4) \
+	@$$(STAMP) $$@ $(3) $(call layout_script,$(2)) $(LAYOUT_SCRIPT_COMMON) $(4) $(LAYOUT_SCRIPT_INPUTS_$(2)) \
 	    --set "tool=$$(PNR_VERSION)" --set "settings=$$(LAYOUT_SETTINGS)" \
 	    --set "libraries=$$(SLOW_LIBS) $$(FAST_LIBS)" --set "dont_use=$$(DONT_USE)"
 
@@ -54,7 +59,7 @@ $(BUILD)/$(1)/$(1).def: $(BUILD)/$(1)/$(1).odb
 
 $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha256
 	mkdir -p $(BUILD)/$(1)
-	$(5)$$(PNR) flow/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/$(1).log
+	$(5)$$(PNR) $(call layout_script,$(2)) 2>&1 | tee $(BUILD)/$(1)/$(1).log
 endef
 
 PIN_COMMANDS = $(BUILD)/pins/pin_commands.tcl

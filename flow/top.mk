@@ -77,11 +77,16 @@ TOP_COMMON        := flow/top/common.tcl flow/top/settings.mk $(PNR_HOOKS)
 # and .def under $(TOP_BUILD_DIR)/STAGE/. A stage is redone only when the
 # content of its inputs changed.
 #   $(1) stage   $(2) script   $(3) inputs   $(4) check after the stage
+# A grade may run its own copy of a stage's script, named by
+# TOP_SCRIPT_<script>, with the files that it reads besides in
+# TOP_SCRIPT_INPUTS_<script>.
+top_script = $(or $(TOP_SCRIPT_$(1)),flow/top/$(1).tcl)
+
 define top_stage
 $(TOP_BUILD_DIR)/$(1)/inputs.sha256: $(3) FORCE
 	@test -n "$$(TOP_PARTITION_LEF)" || { echo "no $$(TOP_PARTITION) LEF; set TOP_PARTITION_LEF" >&2; exit 1; }
 	@mkdir -p $(TOP_BUILD_DIR)/$(1)
-	@$$(STAMP) $$@ $(3) flow/top/$(2).tcl $(TOP_COMMON) $$(TOP_PARTITION_SLOW_LIB) $$(TOP_PARTITION_FAST_LIB) \
+	@$$(STAMP) $$@ $(3) $(call top_script,$(2)) $(TOP_COMMON) $$(TOP_PARTITION_SLOW_LIB) $$(TOP_PARTITION_FAST_LIB) $(TOP_SCRIPT_INPUTS_$(2)) \
 	    --set "tool=$$(PNR_VERSION)" --set "settings=$$(TOP_SETTINGS)" \
 	    --set "libraries=$$(TOP_SLOW_LIBS) $$(TOP_FAST_LIBS)" --set "dont_use=$$(TOP_DONT_USE)"
 
@@ -89,7 +94,7 @@ $(TOP_BUILD_DIR)/$(1)/$(1).def: $(TOP_BUILD_DIR)/$(1)/$(1).odb
 	@test -f $$@
 
 $(TOP_BUILD_DIR)/$(1)/$(1).odb: $(TOP_BUILD_DIR)/$(1)/inputs.sha256
-	$$(PNR) flow/top/$(2).tcl 2>&1 | tee $(TOP_BUILD_DIR)/$(1)/$(1).log
+	$$(PNR) $(call top_script,$(2)) 2>&1 | tee $(TOP_BUILD_DIR)/$(1)/$(1).log
 	@test -f $$@
 	$(4)
 endef
@@ -206,8 +211,12 @@ export TOP_FLATREF_FILE TOP_FLATREF_SLOW_LIBS TOP_FLATREF_FAST_LIBS TOP_FLATREF_
 $(TOP_BUILD_DIR)/final/final.v: $(TOP_BUILD_DIR)/final/final.odb
 	@test -f $@
 
+# In the partition's own make, flow/stages.mk gives these files their
+# recipe, and a second one here would override it.
+ifneq ($(LEVEL),$(TOP_PARTITION))
 $(TOP_PARTITION_BUILD)/final/final.v $(TOP_FLATREF_PARTITION_SPEF): $(TOP_PARTITION_FINAL)
 	@test -f $@
+endif
 
 $(TOP_FLATREF_DIR)/inputs.sha256: $(TOP_FLATREF_INPUTS) FORCE
 	@mkdir -p $(@D)
