@@ -169,9 +169,11 @@ endif
 include flow/top.mk
 include eco/eco.mk
 include eco/metal.mk
+include eco/lp.mk
 include flow/eco/eco.mk
 include flow/eco/top.mk
 include flow/metal.mk
+include flow/lp.mk
 
 # --------------------------------------------------------------------------
 # Checks

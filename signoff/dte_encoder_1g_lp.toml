@@ -1,0 +1,98 @@
+# ==========================================================================
+# dte_encoder_1g.toml
+# Sign-off of the partition at the 1.0 GHz grade
+# ==========================================================================
+
+include = "signoff/dte_encoder_1g_lp.limits.toml"
+design  = "designs/dte_encoder_1g_lp.json"
+
+[files]
+synth = "build/1g_lp/dte_encoder/synth/synth.v"
+def   = "build/1g_lp/dte_encoder/final/final.def"
+gds   = "build/1g_lp/dte_encoder/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/1g_lp/dte_encoder.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/1g_lp/dte_encoder.shift.sdc"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+# The top's trace buffer, for the top-level bench that tests the partition
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["rtl/models/fakeram7_2048x39.sv"]
+
+[[allow]]
+what   = "unread_input"
+names  = ["ret_addr[0]", "ret_addr[1]", "ret_addr[2]"]
+reason = "an access never crosses a 64-bit word, so the byte offset carries nothing"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement"
+
+[[goal]]
+figure = "bench_load_rate_pct"     # hitting loads on every core at the smallest N that sustains one a cycle
+min    = 100.0
+
+# --------------------------------------------------------------------------
+# Port budgets
+# --------------------------------------------------------------------------
+# The retirement port keeps 300 ps inside the partition (700 ps outside:
+# the core's 650 ps and the top's 50 ps), and every port to the spine is
+# registered on both sides and gets half the period each way.
+[[timing.port]]
+name      = "ret_*"
+input_ns  = [0.0, 0.700]
+output_ns = [0.0, 0.700]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "clk"
+driver    = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+# --------------------------------------------------------------------------
+# Macro power
+# --------------------------------------------------------------------------
+# The specification's estimate less the Liberty's own power of the macro
+# (2.56 mW for fakeram_256x128), so that neither is counted twice. The tag
+# macro's Liberty power already exceeds its 0.5 mW estimate, so it gets
+# nothing more.
+[power]
+macro_mw.fakeram_256x128 = 0.44
