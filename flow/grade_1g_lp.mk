@@ -35,14 +35,20 @@ TOP_STANDIN_SDC      = constraints/1g_lp/dte_encoder.func.sdc
 TOP_STANDIN_TREE_SDC = constraints/1g_lp/dte_encoder.flow.sdc
 TOP_RETIRE_OUTSIDE   = 650
 TOP_SCRIPT_cts        = flow/lp/top/cts.tcl
-TOP_SCRIPT_INPUTS_cts = flow/lp/top/clock_trunk.tcl flow/lp/settings.mk
+TOP_SCRIPT_INPUTS_cts = flow/top/clock_trunk.tcl flow/lp/settings.mk
 TOP_TBUF_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 TOP_TBUF_CLOCK_LEVELS = 16
 # Delay cells of the trunk and their delay in place at the fast corner.
-# Buffers track axi_clk's root buffers over the corners, where delay
-# cells drew the clocks 45 ps apart at the fast corner.
+# BUFx2 gives a picosecond for half the energy of release 1.1's BUFx4,
+# and as a buffer it tracks axi_clk's root buffers over the corners.
 TOP_TRUNK_DELAY_CELL  = BUFx2_ASAP7_75t_L
 TOP_TRUNK_DELAY_STEP  = 14
+# The estimates of the tree stage put clk in the register block 60 ps
+# later than the routed layout does (30 ps in release 1.1), and the
+# routed gap between the two clocks lies 42 ps lower at the fast corner
+# than at the slow one (run 036). An aim of -45 ps at the slow corner of
+# the estimates brings the routed gaps to about +20 and -20 ps.
+TOP_AXI_GAP_AIM       = -45
 
 # --------------------------------------------------------------------------
 # Spare cells

@@ -21,7 +21,7 @@ LP_LANDING_FILES = $(LP_RTL) $(wildcard rtl/models/*.sv) \
 # Project checks on release 1.3
 # --------------------------------------------------------------------------
 LP_CHECKS = lp-check-slvt lp-check-reset-x lp-check-scan-shift lp-check-scan-shift-top \
-            lp-check-ir lp-check-flat-timing lp-check-inv-latency lp-check-channel
+            lp-check-ir lp-check-flat-timing lp-check-inv-latency lp-check-channel lp-check-macro-floor
 .PHONY: lp-checks $(LP_CHECKS) signoff-lp lp-bench lp-power-tables
 
 lp-checks: $(LP_CHECKS)
@@ -64,6 +64,14 @@ lp-check-inv-latency:
 lp-check-channel:
 	$(call require,$(LP_TOP)/eco.def $(LP_TOP_ABSTRACT))
 	$(TOP_CHANNEL_CHECK) $(LP_TOP)/eco.def --lef $(LP_TOP_ABSTRACT)
+
+# Every gated macro keeps its estimate in the IR-drop check of each level
+lp-check-macro-floor:
+	$(call require,$(SIGNOFF_OUT)/dte_encoder_1g_lp/power/instances.tsv $(SIGNOFF_OUT)/dte_top_1g_lp/power/instances.tsv)
+	$(PYTHON) scripts/checks/macro_floor.py $(SIGNOFF_OUT)/dte_encoder_1g_lp/power/instances.tsv \
+	    --config signoff/dte_encoder_1g_lp.toml
+	$(PYTHON) scripts/checks/macro_floor.py $(SIGNOFF_OUT)/dte_top_1g_lp/power/instances.tsv \
+	    --config signoff/dte_top_1g_lp.toml
 
 # --------------------------------------------------------------------------
 # Power by unit and class

@@ -1,6 +1,6 @@
 # ==========================================================================
-# dte_encoder_1g.toml
-# Sign-off of the partition at the 1.0 GHz grade
+# dte_encoder_1g_lp.toml
+# Sign-off of the partition of release 1.3
 # ==========================================================================
 
 include = "signoff/dte_encoder_1g_lp.limits.toml"
@@ -90,9 +90,10 @@ load_ff   = 5.0
 # --------------------------------------------------------------------------
 # Macro power
 # --------------------------------------------------------------------------
-# The specification's estimate less the Liberty's own power of the macro
-# (2.56 mW for fakeram_256x128), so that neither is counted twice. The tag
-# macro's Liberty power already exceeds its 0.5 mW estimate, so it gets
-# nothing more.
+# Each macro counts at least its estimate of the specification. The value
+# macros' clocks are gated, so their Liberty power falls below the 3.0 mW
+# estimate, and each instance gets the estimate less the smaller of the
+# two instances' Liberty power on the workload (1.076 mW). The tag
+# macros' Liberty power stays above their 0.5 mW estimate.
 [power]
-macro_mw.fakeram_256x128 = 0.44
+macro_mw.fakeram_256x128 = 1.93

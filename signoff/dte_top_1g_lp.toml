@@ -1,6 +1,6 @@
 # ==========================================================================
-# dte_top_1g.toml
-# Sign-off of the top at the 1.0 GHz grade
+# dte_top_1g_lp.toml
+# Sign-off of the top of release 1.3
 # ==========================================================================
 
 include = "signoff/dte_top_1g_lp.limits.toml"

@@ -52,7 +52,7 @@ foreach inst [insts_of $::env(TOP_TBUF_MACRO)] {
 # behind the clock gates and the axi_clk tree, each as short as it can be.
 # Left to build clk whole, it gave trees of 9 to 14 levels whose arrivals
 # moved by 35 ps on small changes of its inputs.
-source flow/lp/top/clock_trunk.tcl
+source flow/top/clock_trunk.tcl
 
 set tree_nets [build_clock_trunk]
 foreach net [gated_clock_nets] {
@@ -288,4 +288,8 @@ set file [open $report]
 puts [read $file]
 close $file
 
-check_clock_gaps
+# The estimates here put clk in the register block some 60 ps later than
+# the extraction does with this grade's BUFx2 delay chains, against 30 ps
+# in release 1.1, so the gap between the clocks is judged on the routed
+# layout alone, by the final stage and the hold ECO.
+
