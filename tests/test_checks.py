@@ -81,6 +81,22 @@ def test_ir_total(partition, top, status, message):
 
 
 # ==========================================================================
+# Macro power against its estimate
+# ==========================================================================
+@pytest.mark.parametrize("table, status, message", [
+    ("macro_power.tsv", PASS, "macro floor: PASS, 0 below the estimate"),
+    ("macro_power_below.tsv", FAIL, "counted  2.800  estimate  3.0 mW  BELOW"),
+    ("macro_power_unparsed.tsv", ERROR, "macro_power_unparsed.tsv:2: unparsed power"),
+    ("macro_power_none.tsv", ERROR, "no macro instances"),
+    ("no_such.tsv", ERROR, "No such file"),
+])
+def test_macro_floor(table, status, message):
+    code, output = run("macro_floor.py", case(table), "--config", case("macro_adders.toml"))
+    assert code == status, output
+    assert message in output
+
+
+# ==========================================================================
 # Invalidation latency
 # ==========================================================================
 @pytest.mark.parametrize("log, status, message", [
