@@ -800,3 +800,329 @@ uncorrectable half counts one in each counter and sets the hold, each
 reset alone and the first access after it follow Table 3 of the
 specification, and a moved load can be cut at M1 and V1, so that M6, M7,
 V5 and V6 need not change.
+
+7 Review of Release 1.3
+=======================
+
+The plan of release 1.3 (Section 14 of the specification) was checked by
+a reviewer who had only the requirements, the specification with its new
+Section 14 and "Scoria-DTE Ports and Registers". Each new gate was worked
+through concrete cases cycle by cycle against Sections 2, 3, 10 and 13 of
+the specification, and the gains, budgets and macro power of Sections
+14.1 to 14.3 and 14.6 were recomputed from Tables 44 to 47. These cases
+were found sound. A macro's ``ce_in`` comes from flops (stage A for a
+read, stage W for a write, the registered write and drain state at the
+top), so its enable has the period less the early offset of the macro's
+tap, the gate's setup and the uncertainty, and the gate's 15 ps leaves
+the SRAM clock 26 to 28 ps early, about 21 ps of hold slack on the worst
+macro input. A stopped macro clock leaves the output of the last access
+in place, so a read used in the cycle after the clock stops sees its own
+data. A store and a load of one set never meet at a macro port, because
+every writer holds ready low in its cycle E and a resynchronized load
+writes nothing, and a landing clear and a valid-set of one set in one
+cycle both open the update gate and the set's gate. The lane sets and the
+shadow's set gates behind the update gate take every landing in cycle
+b+3. The count's enable covers every event of Table 27, which are reset,
+the first cycle of the registered enable at 1, a port copy of N that
+differs from the value in use, and a valid D. FREEZE and the ECC_SYND
+hold keep the outcomes of Tables 40 and 41, because the register block
+keeps release 1.2's logic. In shift every new gate passes every edge, two
+in series included. Lever 1's 3.8 mW follows from Table 44 (a macro's
+Liberty power at 1,000 ps is 2.69 mW on its clock pin and about 0.14 mW
+besides, and a tag macro gated to 36% of cycles keeps about 1.10 mW,
+above its 0.5 mW estimate), and within one level the rule of Section
+14.6 keeps every macro at or above its estimate. Table 7 lists the
+findings and the fix that the plan should take.
+
+.. list-table:: Table 7. Findings on release 1.3
+   :header-rows: 1
+   :widths: 8 9 35 30 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P-1
+     - serious
+     - Lever 7 gives the pointers and level of ``u_tbuf`` a gate that
+       shares the macros' enable, which lever 1 takes from ``ce_in``, so
+       no reset opens it. With ``fnl_ready`` low, the skid buffer full,
+       40 words in the buffer and no word from the packer, neither a
+       write nor a drain is due and ``ce_in`` is low. ``rst_n`` is then
+       sampled low at edge k alone, which puts ``u_tbuf`` in reset in
+       cycle k+2 only (Table 3). The gate stays closed in k+2, and the
+       pointers and level keep their values. After the reset LEVEL reads
+       40 and the funnel receives the 40 old words ahead of the
+       synchronization word, where Table 4 of "Scoria-DTE Ports and
+       Registers" loses the buffer's contents and sends 64'h8 first. A
+       longer pulse fails alike, since no access falls due in reset.
+       Section 14.4 also gives ``!rst_n``, the port's name, as the reset
+       term at the top, whereas each unit is in reset three registers
+       later (Section 2.2), so a gate on the port would be open in cycle
+       k-1 and closed in k+2.
+     - The pointer gate opens for ``ce_in`` or the reset of ``u_tbuf``,
+       and the macros' gates keep ``ce_in`` alone. Section 14.4 states
+       that the reset term of every gate is the reset register of its own
+       unit, the one its registers take, so that the gate is open in
+       exactly cycles k+2 to m+1.
+     - bench: resets run with ``rst_n`` pulses of one, two and three
+       edges while the funnel is stalled and the buffer holds words, with
+       LEVEL at 0 after the reset and 64'h8 as the first word; four-state
+       reset check of release 1.3
+   * - P-2
+     - serious
+     - The partition's goal takes its standard cells from 2.91 to
+       2.33 mW, which is 0.58 mW. Levers 2 to 5 give 0.05 + 0.06 + 0.15 +
+       0.05 = 0.31 mW and lever 1 saves macro power only, so the
+       partition lands at about 2.60 mW, 0.27 mW over its goal, before
+       the new gates' own power, which Table 47 raises from 0.06 to
+       0.11 mW. Table 47 reaches 2.33 mW by taking 0.35 mW from the clock
+       tree and 0.22 mW from the flops, where the levers give 0.31 mW for
+       both, and 0.08 mW from combinational logic and 0.03 mW from hold
+       and spare cells, where no lever acts. It also gives leakage a row
+       of its own, whereas the classes of Table 44 already include it, as
+       their sums of 2.92 and 4.36 mW show. At the top levers 6 to 8 give
+       1.05 mW against the 1.15 mW that Table 47 takes, so the top keeps
+       about 0.18 mW under its 3.50 mW goal, not 0.28 mW.
+     - Each class budget of Table 47 is set from the levers that act on
+       that class, with each lever's gain derived from its unit's figure
+       in Tables 44 and 45, and leakage stays inside the classes. The
+       partition then needs about 0.3 mW more from further levers, or its
+       standard-cell goal is set at what the levers reach, about 2.65 mW,
+       which still meets the 12.00 mW goal of the whole partition with
+       about 8.4 mW of macros.
+     - sign-off power check of release 1.3 (workload run, typical
+       corner), with the run record's figure for each class set against
+       Table 47
+   * - P-3
+     - minor
+     - Lever 3 gates the two period registers, which Section 10.6 loads
+       in every cycle, and Section 14.4 gives an enable for the count
+       only. Suppose they take the count's enable. A CTRL write taken at
+       edge e changes N from 13 to 8, D is empty in cycles e+1 and e+2,
+       and a hitting load of core 0 is in D in e+3 with the count at 12.
+       The port copy does not sample the pin at edge e+2, so in e+3 the
+       value in use is still 13, and the load completes the old count and
+       is sent as a resynchronized load. Section 10.2 and Section 3 of
+       "Scoria-DTE Ports and Registers" have that load count from 0
+       under N = 8 and be suppressed. N = 8 is in use only from e+5.
+     - Lever 3 keeps both period registers on the plain clock, as in
+       Section 10.6, at the cost of 16 flops of its gain, or their gate
+       opens whenever ``cfg_resync_period`` differs from the port copy,
+       whenever the port copy differs from the value in use, and in
+       reset. Section 14.4 gives that enable.
+     - bench: resync_period_change with D empty in cycles e+1 and e+2
+       and a load in D in e+3 that would complete the old count;
+       reference model test at the same cycles
+   * - P-4
+     - minor
+     - Section 14.4 gives no enable for the gate of the FIFO's ring
+       entries, and the obvious one is wrong. Since Section 10 the push
+       of stage W is the D outcome or a resynchronized load, while the
+       shadow's update behind the other gate of lever 4 follows the D
+       outcome alone (Section 10.6). A load of core 1 that hits and
+       completes its count and a store of core 2 to the same line, both
+       in A in cycle b, make the load a resynchronized load in D in b+3
+       (Table 4 of "Scoria-DTE Ports and Registers"). It pushes in W in
+       b+5 with no shadow update. A ring gate on the update's flag stays
+       closed, the entry under the write pointer keeps the packet of 32
+       pushes earlier, and ``pkt_valid`` later offers that packet in its
+       place.
+     - Section 14.4 gives the ring gate the push of stage W as its
+       enable, a resynchronized load included, apart from the enable of
+       the update gate.
+     - bench: both orders of a resynchronized load and a same-line store
+       of another core in one cycle, resync_no_bubble and the N = 1 runs
+       of Section 10.7, on the gated design
+   * - P-5
+     - minor
+     - Lever 6 puts the order FIFO in 17 groups of 8, which is 136
+       entries, and Table 45 counts 136, but Section 4.2 gives the FIFO
+       4 x (32 + 2) + 1 = 137 entries, one of them for the pending
+       synchronization entry (finding DR-2). Its write index runs from 0
+       to 136, and index 136 falls in no group. If that entry is left
+       behind no gate that opens, the mask written at index 136 (the
+       137th write after reset and every 137th after it) is lost, and the
+       merge unit pops a stale mask, which misorders the stream from
+       there on.
+     - Lever 6 has 18 gates, the 17 groups of 8 and one for the last
+       entry, or keeps that entry on the plain clock, and Table 45 counts
+       137 entries.
+     - bench: credit run with the order FIFO filled and its write index
+       wrapped past 136; random runs
+   * - P-6
+     - minor
+     - Section 14.5 trims each group within the tolerance of Section 8.3,
+       and Table 46 gives lever 8 the spread of Section 8.3, but Section
+       8.3 states neither. The rebuilt trunk sets the partitions' lag
+       again, which Section 12.6 fixed at 20 ps at the fast corner from
+       layouts at 0, 20 and 40 ps. In Table 39 flat setup falls by
+       52.4 ps from 20 to 40 ps of lag, and its 29.6 ps at 20 ps is only
+       9.6 ps above the 20 ps floor of Section 14. Read as a straight
+       line, a lag about 4 ps long takes flat setup below the floor. From
+       20 to 0 ps the top's own setup falls by 28.4 ps.
+     - Section 14.5 gives the partitions' lag as 20 ps with a tolerance
+       at the fast corner, and the spread allowed among the top's groups,
+       and the trunk's build reports each group's arrival against them
+       before routing.
+     - clock tree report of the top of release 1.3, with every group's
+       arrival at the fast corner; flat timing of release 1.3, setup of
+       at least 20 ps at the slow corner
+   * - P-7
+     - minor
+     - Section 14.6 states the rule for the macro cells of one
+       configuration, and nothing says how the partitions' macros enter
+       the top's analysis, although the top's mesh carries the current of
+       all four partitions (Section 9.4). Ungated at 1,000 ps, a value
+       macro's Liberty power was within 0.2 mW of its 3.0 mW estimate.
+       Gated to 35 to 41% of cycles it is 1.08 to 1.24 mW. Unless the
+       top's analysis adds the difference too, the eight value macros of
+       the four partitions draw about 14.8 mW less through the top's mesh
+       than their estimates, about a quarter of the block's budget of
+       55.04 mW. The top's drop at the partition pins, which the check
+       between levels adds to each partition's own drop, is then low by
+       about that share.
+     - Section 14.6 also covers the top's analysis, in which every
+       partition macro is counted at no less than its estimate, and the
+       check between levels states the macro power behind the top's drop
+       that it adds.
+     - static IR drop of the top in the sign-off of release 1.3 and the
+       check between levels, with the power of every macro instance of
+       both levels listed against its estimate
+   * - P-8
+     - minor
+     - ``power.macro_mw`` is a fixed figure of the configuration, while
+       the Liberty power that it tops up comes from the power check of the
+       run and follows each gated macro's accesses. A value macro busy in
+       35% of cycles has about 1.08 mW, so its cell gets 1.92 mW. If a
+       later layout or workload lowers that macro to 30% of cycles, its
+       Liberty power is about 0.95 mW and the check counts it at
+       2.87 mW, under the 3.0 mW estimate, and nothing fails. Section 9.6
+       already records a figure that was entered before its run.
+     - ``power.macro_mw`` is taken from the power report of the run that
+       signs off, and the run record sets each instance's Liberty power
+       plus ``macro_mw`` against its estimate. A run in which one falls
+       short is repeated with the new figure. Entering the whole estimate
+       (3.0 and 4.0 mW) never falls short and counts each gated macro
+       about 1 mW high.
+     - sign-off power and IR-drop reports of release 1.3, with each
+       macro instance's figure against its estimate in the run record
+   * - P-9
+     - note
+     - Section 14.4 says that a frozen counter's gate stays closed unless
+       software writes it, and that ECC_SYND's gate enable is its load
+       with the hold taken in. Neither names the reset. With FREEZE at 1,
+       ``rst_n`` alone must clear the counters, ECC_SYND and the hold
+       (Table 4 of "Scoria-DTE Ports and Registers"), so both gates must
+       open in reset. If ``synd_hold`` were put behind ECC_SYND's gate, a
+       write of ECC_UNCORR with no word in error (fourth row of Table 40)
+       would leave the hold set, since that enable stays low, and the
+       next corrected word would not load ECC_SYND.
+     - Section 14.4 gives a counter's enable as an unfrozen event, a
+       write or the reset, and ECC_SYND's as its load or the reset, with
+       ``synd_hold`` on the plain clock as in release 1.2.
+     - bench: ``rst_n`` alone with FREEZE at 1 and ECC_SYND held; a write
+       of ECC_UNCORR with no word in error, then a corrected word that
+       loads ECC_SYND
+   * - P-10
+     - note
+     - Section 7 says that with ``scan_en`` held at 1 the clock gates pass
+       no edge, while Section 2.3 makes ``scan_en`` the test enable of
+       every gate and Section 14.4 has every gate pass every edge in
+       shift. Release 1.3 puts new gates ahead of the shadow's 64 set
+       gates and the FIFO's ring gates, so the shift path of those flops
+       runs through two gates in series, and the reason that Section 7
+       gives for leaving ``scan_en`` free in timing repair no longer
+       matches the gates.
+     - Section 7 says that in shift every gate passes every edge, two in
+       series included, and that timing repair leaves ``scan_en`` free so
+       that hold on the shift paths into gated flops is repaired as
+       sign-off times it in mode ``shift``.
+     - scan shift check of release 1.3 through every chain of both
+       levels; hold in mode ``shift`` at the fast corner in sign-off
+   * - P-11
+     - note
+     - Lever 1 puts a gate in each SRAM wrapper of both levels, four in
+       each partition and two at the top, which is six gates to design
+       and 18 in the block, while Table 46 gives four. Section 14.5 gives
+       the top 35 clock gates, and Table 44 counts 34. Table 45 gives the
+       partition's ungated tree 53 leaf buffers of 5 sinks each, which is
+       265 sinks, for 237 free flops, 105 gates and the spare flops, at
+       least 342 sinks, so lever 5's sizing rests on leaf loads that the
+       table does not give.
+     - The counts are taken again from release 1.2's layouts, and the
+       costs of levers 1 and 8 and the gain of lever 5 are stated on
+       them.
+     - run record of release 1.3, with the gates and leaf loads counted
+       on the layouts of both levels
+
+The plan took every fix, and Table 8 gives where each now stands and
+what covers it. The RTL of release 1.3 already opened the trace buffer's
+pointer gate for its unit's reset, gave the period registers the enable
+of P-3 and the ring gate the ring write of P-4, and kept the order FIFO's
+137th entry as its head register on the free clock, so P-1, P-3, P-4 and
+P-5 changed the plan's text and no logic.
+
+.. list-table:: Table 8. Fixes taken for release 1.3
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - ID
+     - Fix in the plan
+     - Covered by
+   * - P-1
+     - Section 14.2 gives every gate its unit's own reset, and the trace
+       buffer's pointer gate opens for that reset or the macro's enable
+       (lever 7). Section 14.4 names ``reset_n`` and each unit's
+       ``rst_n`` from ``dte_reset``, never the port.
+     - four-state reset check of release 1.3; the bench's resets run;
+       directed case lp_reset_stalled (Section 14.7)
+   * - P-2
+     - Lever 4 added (stage E's record, the packet's stage E and the XOR
+       words behind supersets of their loads), lever 2 of the first plan
+       (stage A of ``u_port``) dropped, and Table 47 set from the classes
+       that the levers left, each with its leakage.
+     - sign-off power check of release 1.3, run 036
+   * - P-3
+     - The period registers' gate opens for reset, a new value at the
+       port or a difference between the two registers (Table 46, lever
+       2), so a new N is in use at e+3 as in Section 10.6.
+     - directed case lp_resync_period_idle (Section 14.7); the bench's
+       resynchronization cases
+   * - P-4
+     - Section 14.4 gives the ring gate the ring write, the W push that
+       does not go to the head register, resynchronized loads included.
+     - directed case lp_resync_same_line (Section 14.7); the bench's
+       resync_no_bubble and random runs
+   * - P-5
+     - Lever 6 names the 136 stored entries and the head register as the
+       137th, on the free clock.
+     - directed case lp_order_wrap (Section 14.7); the bench's credit and
+       random runs
+   * - P-6
+     - Section 14.5 keeps the 20 ps lag and trims each group within 8 ps
+       at the fast corner. The tree stage reports every group's arrival.
+     - the top's tree report in run 036; flat timing of release 1.3 at
+       44.2 ps of setup at the slow corner (run 036)
+   * - P-7
+     - Section 14.6 says that each partition brings its own run's power,
+       in which the value macros count at their estimates.
+     - the top's IR-drop check, which takes the partitions' runs
+   * - P-8
+     - Section 14.6 adds a check that fails when any macro's Liberty
+       power with its ``macro_mw`` falls below its estimate.
+     - ``lp-check-macro-floor`` in ``make signoff-lp``
+   * - P-9
+     - Section 14.4 gives each counter's gate its reset, a write or an
+       increment, and ECC_SYND and its hold flag no gate.
+     - the bench's registers run and the patched bench's counter case
+   * - P-10
+     - Section 7 says that the timer sees no edge through a gate with
+       ``scan_en`` held at 1, although the cells pass every edge.
+     - scan shift check of release 1.3 through every chain
+   * - P-11
+     - Counts taken again: six gates in lever 1, about 8 sinks a leaf of
+       the ungated tree in Table 45, and the top's gates counted on the
+       layouts in the run record.
+     - run 036

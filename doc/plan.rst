@@ -676,8 +676,9 @@ the scan ports and ties the scan outputs low until the chains are
 stitched.
 
 Timing repair in the flow leaves ``scan_en`` free. With ``scan_en`` held at 1
-the clock gates pass no edge, and shift hold into gated flops would never
-be repaired although sign-off times it in mode ``shift``.
+the timer sees no edge through the clock gates, although the cells pass
+every edge, and shift hold into gated flops would never be repaired
+although sign-off times it in mode ``shift``.
 
 8 Floorplan and Clocking
 ========================
@@ -2174,3 +2175,303 @@ change leaves unchanged. Its equivalence check compares the final netlist
 with the synthesis of the patched RTL. ``make signoff-metal`` builds the
 change from release 1.1's routed top and runs the sign-off of both levels
 and the project's checks on the changed layout.
+
+14 Release 1.3: Power Recovery
+==============================
+
+Release 1.3 is a full-layer revision of the 1.0 GHz grade. It carries
+release 1.2's function, the resynchronization change of Section 10 and
+the register change of Section 13, built into its RTL, and lays out both
+levels again with the die, the partition outline, the pins, the pin order
+and the partition placements of release 1.1. It spends less power on the
+same workload by stopping clocks that do no work. Table 43 gives the
+goals. They are judged on the sign-off's power check, which runs the
+testbench's ``+test=workload`` at the signed-off period with the typical
+corner and the ``func`` mode, and counts every macro at no less than its
+estimate of Section 8.4.
+
+.. table:: Table 43. Power goals of release 1.3 (mW)
+
+   ==============================================  ==========  ======
+   Figure                                          Release     Goal
+                                                   1.2
+   ==============================================  ==========  ======
+   Partition, all                                  15.09       12.00
+   Partition, standard cells with the clock tree   2.91        2.33
+   Block, four partitions included                 73.33       60.00
+   Top's own standard cells with the clock tree    4.37        3.50
+   ==============================================  ==========  ======
+
+Every other limit of the 1.0 GHz grade holds: clocks, uncertainty, port
+budgets, IR-drop shares, the SLVT share, cell counts, outline, routing
+layers and the load rate of the workload. Both levels keep spare cells
+in islands as Section 12.4 gives them, every flop on a scan chain, the
+hold margin of Section 12.5 in flat timing, and at least 20 ps of flat
+setup slack at the slow corner. Standard-cell area at either level stays
+within 2% of release 1.2's.
+
+14.1 Power of Release 1.2
+-------------------------
+
+Release 1.2's layouts were put through the sign-off's power check alone
+(run 035), and every instance of its report was given a class by its
+cell and by the clock that reaches it. A flop is free when its clock pin
+toggles on every edge of ``clk``, and gated otherwise. The clock tree is
+every buffer between a clock port and a clock pin, delay cells of the
+top's trunk included. Table 44 gives both levels by class. The leakage
+of the standard cells is 0.04 mW in the partition and 0.02 mW at the top
+at the typical corner, so a change of threshold voltage would not pay.
+
+.. table:: Table 44. Power of release 1.2 by class (run 035, mW)
+
+   ==================================  =========  ======  =========  ======
+   Class                               Partition  Cells   Top's own  Cells
+   ==================================  =========  ======  =========  ======
+   Macros, Liberty                     11.30      4       5.68       2
+   Macros with their estimates         12.18              8.58
+   Flops, free clock                   0.35       237     1.05       816
+   Flops, gated clock                  1.12       8,141   0.73       2,657
+   Clock gates                         0.06       105     0.03       34
+   Clock tree                          0.85       371     1.76       489
+   Combinational                       0.44       14,283  0.71       11,191
+   Hold buffers                        0.04       1,254   0.03       1,353
+   Spare cells                         0.06       405     0.05       285
+   Standard cells                      2.91               4.37
+   ==================================  =========  ======  =========  ======
+
+The macros' Liberty charges 2.69 pJ on every rising edge at the clock
+pin whatever ``ce_in`` reads, and every macro clock runs on every cycle,
+while the workload accesses a tag macro in 36% of its cycles, a value
+macro in 35 to 41% and a trace-buffer macro in 94%. Table 45 gives the
+units that carry the rest.
+
+.. table:: Table 45. Largest units of release 1.2 (run 035, mW)
+
+   =========================  ======  =================================================
+   Unit                       Power   What draws it
+   =========================  ======  =================================================
+   Partition clock tree       0.85    53 leaf buffers of the ungated tree, about 8
+                                      sinks each, 0.48 mW, for 237 flops, 105 gates
+                                      and the spare flops
+   ``u_lookup``               0.93    Stage registers behind the stage valids, at
+                                      35% of the cycles, with data that toggles
+   ``u_port``                 0.24    158 free flops, loaded with the cores' idle
+                                      data on every cycle
+   Top clock tree             1.76    200 delay cells of the trunk, 0.52 mW, and
+                                      the leaves of the free taps, 0.49 mW
+   ``u_merge.u_order``        0.69    573 free flops of the order FIFO's 136 entries
+   ``u_packer``, ``u_tbuf``,  0.27    Partial word, pointers and invalidation sets on
+   ``u_spine``                        the free clock
+   =========================  ======  =================================================
+
+14.2 Levers
+-----------
+
+Each lever acts at its cause and, where it belongs there, in the RTL.
+Every new clock gate is the project's ``dte_clock_gate``, whose test
+enable is the level's ``scan_en``. A gate's enable is a superset of the
+cycles in which any register behind it loads, so that every register
+holds what the ungated design would hold whenever its value is read, and
+it includes the reset of every register behind it that has one (the
+unit's own reset input, which at the top comes from ``dte_reset``). Table
+46 gives the levers, what each gained on the goals' figures, and its
+cost. The gains come from the power checks of the successive layouts of
+run 036, each lever added in turn, and lever 5's from the layouts that
+took levers 3 and 4 along with a higher slew aim.
+
+.. table:: Table 46. Levers of release 1.3
+
+   ===  ====================================  ===========  ===============================================
+   No.  Lever                                 Gain (mW)    Cost
+   ===  ====================================  ===========  ===============================================
+   1    A clock gate in each SRAM wrapper,    3.82 in the  Six gates, four in each partition and two at
+        enabled by the macro's ``ce_in``,     partition    the top. Each sits beside its macro, and its
+        at both levels                                     clock pin is tapped from the register tree
+                                                           ahead of the registers, so the enable, which
+                                                           comes from flops, has almost a cycle. The
+                                                           gate's delay takes about 15 ps of the SRAM
+                                                           clock's lead.
+   2    Lane sets of ``u_lookup`` behind any  0.06         Three gates. The count's enable takes
+        lane's valid, the resynchronization                ``d_valid`` from its flop rather than
+        count behind reset, the enable's                   ``d_emit``, so no late path reaches a gate.
+        rise, a new period or a valid D, the
+        two period registers behind reset,
+        a new value at the port or a
+        difference between the two
+   3    The shadow's 64 set gates behind one  0.21         Two gates, and one gate more on the clock
+        gate that opens for a write, the                   path of each of those registers.
+        clear of all sets or any landing
+        clear, and the FIFO's ring entry
+        gates behind one that opens for a
+        ring write
+   4    Stage E's writer record and the       0.25         Three gates. A superset of the emit and the
+        packet's stage E behind a D that may               write comes from the D flops and the landing
+        emit (a store, a set that lands, or                compare, which are early, since the emit
+        a load whose flops are not equal),                 itself is decided late in D.
+        the packet also behind an armed
+        resynchronization, and the XOR words
+        behind a valid store in C
+   5    Partition leaf buffers sized to       in 2 to 4    Leaves stay within 62 ps of slew at the slow
+        their loads                                        corner, which keeps sign-off's 60 ps limit at
+                                                           the typical corner.
+   6    The order FIFO's 136 stored entries   0.63         17 gates and an enable decoded from the write
+        (the 137th is its head register) in                index.
+        17 groups of 8, each behind a gate
+   7    ``u_packer`` partial word,            0.08         Three gates. The trace buffer's pointer gate
+        ``u_tbuf`` pointers and level,                     opens for its reset and for the macro's
+        ``u_spine`` invalidation sets                      enable.
+   8    BUFx2 in the top trunk's delay        0.20         About 200 cells as before, each for half the
+        chains in place of BUFx4                           energy of a picosecond.
+   ===  ====================================  ===========  ===============================================
+
+Two levers were laid out and dropped (run 036). Gating stage A of
+``u_port`` by ``ret_valid`` saves 0.04 mW, because the cores offer an
+operation in 81% of the workload's cycles, while the gate's enable is a
+port with the 300 ps left inside the partition, and the hold padding that
+the top put on ``ret_valid`` then missed setup at the gate by 31.3 ps. A
+trunk that padded each spine quarter's clock gates behind a shared feed,
+and gates of like lack in bins behind buffers of their own, took 214 to
+250 cells rather than fewer, since the gates' own trees differ in depth,
+and it made ``clk`` in the register block up to 70 ps later against
+``axi_clk`` at the fast corner than at the slow one, beyond the 40 ps that
+Section 2.4 allows between them. Levers 1 and 7 also stop the
+trace-buffer macros' clocks, which shows in the Liberty figures only
+(Section 14.6). No lever touches a counter of the register block, whose
+clock gates release 1.1 already has.
+
+14.3 Budgets
+------------
+
+Table 47 divides each goal among the classes of Table 44, each class
+with its own leakage. The budget of a class is what the levers of Table
+46 left in run 036 with a little room, and the run record sets each
+sign-off figure against it. The partition's standard cells have no room
+under their goal beyond that of the classes, and the top keeps 0.09 mW.
+The trace buffer is accessed in 94% of the workload's cycles, so its
+gates save little and its macros count near their Liberty power with
+the adder of Section 14.6.
+
+.. table:: Table 47. Power budgets of release 1.3 (mW)
+
+   ======================================  =========  ==========
+   Class                                   Partition  Top's own
+   ======================================  =========  ==========
+   Tag macros, Liberty                     2.30
+   Value or trace macros, estimates        6.30       8.30
+   Flops                                   1.22       1.10
+   Clock gates                             0.06       0.06
+   Clock tree                              0.55       1.40
+   Combinational                           0.40       0.75
+   Hold buffers and spare cells            0.10       0.10
+   Standard cells                          2.33       3.41
+   All, the top with four partitions       10.93      55.43
+   ======================================  =========  ==========
+
+14.4 Gated Clocks in Operation
+------------------------------
+
+A ``dte_clock_gate`` latches its enable while the clock is low and passes
+the next rising edge when the enable was high ahead of it. Its enable
+must therefore meet the gate's setup before the edge at the gate, which
+comes earlier than the edge at the registers behind it by that gate's own
+tree. The flow times every gate's enable as a setup check at both
+corners, and sign-off does the same.
+
+**First access after an idle stretch.** A gate needs no warm-up cycle.
+The register or macro behind it takes the edge of the first cycle whose
+enable is high, as the ungated design would. A macro's read data holds
+while its clock is stopped, as it does while ``ce_in`` is low, so a read
+whose data is used in the next cycle, when the clock has stopped again,
+sees the data of its own access.
+
+**A store and a load to one set.** The tag and value macros have one
+port, shared by the read of stage A and the write of stage W, and every
+writer holds ready low in its cycle E, so A is empty while W writes. The
+macro's enable is the OR of both, and its gate opens in either case.
+
+**Reset.** Every gate in front of registers with a reset has that reset
+in its enable, taken from the unit's own reset input: ``reset_n`` in the
+partition, and at the top each unit's ``rst_n`` from ``dte_reset``, never
+the top's port. A register with a reset value therefore takes it on the
+first edge of its reset. The shadow's update gate opens with the clear
+of all sets, which reset and the enable's rise bring, and the trace
+buffer's pointer gate opens for its reset as well as for the macro's
+enable.
+
+**Invalidations while a clock is stopped.** The lane sets load whenever
+any lane is valid, and every use of a set is qualified by its lane's
+valid, so a landing invalidation is seen in the cycle it arrives
+whatever the set registers held before. The shadow's update gate opens
+for any landing clear, so no clear waits on a stopped clock. A FIFO ring
+entry loads only on a ring write, the W push that does not go straight to
+the head register, resynchronized packets included, and its gate sits
+behind the ring gate, which opens for exactly that write.
+
+**Resynchronization count.** The count changes only in a cycle with
+reset, a rise of the enable, a new period or a valid D. Its gate opens in
+exactly those cycles, so the count that Section 10 defines is kept across
+every stretch in which D is empty.
+
+**FREEZE and the ECC_SYND hold.** The register block keeps release 1.2's
+logic and gates unchanged. Each counter's gate opens for its reset, a
+write or a nonzero increment, and FREEZE forces every increment to zero,
+so a frozen counter's gate stays closed unless software writes it or
+reset comes. ECC_SYND and its hold flag have no gate and load on the
+free clock, as in release 1.2.
+
+**Scan.** The test enable of every gate is ``scan_en``, so in shift every
+gate passes every edge and each chain shifts as in release 1.2. In
+capture ``scan_en`` is low and each gate works from its enable, which the
+chains set like any other logic. The macros' gates pass every edge in
+shift too. The scan shift check flushes every chain through every gate on
+the layouts.
+
+14.5 Clock Trunk of the Top
+---------------------------
+
+The trunk keeps the structure and the balance of Section 8.3: each group
+is brought to the latest at the fast corner within 8 ps, and the
+partitions lie 20 ps after the top's registers as Section 12.6 gives. Its
+delay cells are BUFx2 rather than BUFx4, since a BUFx2 gives a picosecond
+for about half the energy and, as a buffer, follows the ``axi_clk`` root
+buffers over the corners. The trace-buffer gates are tapped from the
+trunk ahead of the registers, as the SRAM pins were.
+
+With BUFx2 chains the tree stage's estimates put ``clk`` in the register
+block about 60 ps later than the routed layout does, against 30 ps in
+release 1.1, and the routed gap between the two clocks there lies 42 ps
+lower at the fast corner than at the slow one (run 036). The ``axi_clk``
+root buffers are therefore aimed 45 ps ahead of ``clk`` at the slow corner
+of the estimates, which brings the routed gaps to about 20 ps either way,
+and the 40 ps limit of Section 2.4 is judged on the routed layout, by the
+final stage and by sign-off.
+
+14.6 Macro Power and the IR-Drop Check
+--------------------------------------
+
+A macro's figure in the IR-drop check never falls below its estimate of
+Section 8.4. Where a gated macro's Liberty power falls below its
+estimate, ``power.macro_mw`` adds the difference. The configuration takes
+one figure for each macro cell, so it is the estimate less the smallest
+Liberty power of that cell's instances on the workload. At the top each
+partition brings its own run's power, in which the value macros already
+count at their estimates. Because the Liberty power follows the access
+rate, a project check reads each level's sign-off power report and fails
+when any macro's Liberty power with its ``macro_mw`` falls below its
+estimate. The tag macros' Liberty power
+stays above their 0.5 mW estimate and gets nothing. The gains from
+gating the value and trace-buffer macros therefore show only in the
+Liberty figures of the run record, and the goals count those macros at
+their estimates.
+
+14.7 Verification and Sign-off
+------------------------------
+
+The testbench of release 1.1 runs unchanged with the patches of release
+1.2, and the patched bench of release 1.3 adds a directed case for the
+saturation and the write terms of the event counters. The RTL patch of
+this section is applied after release 1.2's patches, so that releases
+1.0 to 1.2 build unchanged. The sign-off configurations
+``dte_encoder_1g_lp`` and ``dte_top_1g_lp`` take the limits of their
+names. ``make signoff-lp`` builds both levels from the patched RTL, runs
+their sign-off and the project's checks on the new layouts.
