@@ -109,6 +109,7 @@ help:
 	@echo "make model             protocol models"
 	@echo "make ci                what CI runs"
 	@echo "make signoff           both levels from a clean build to sign-off"
+	@echo "make signoff-lp        release 1.3, both levels of the power-recovery grade to sign-off"
 
 # One stage of one level, as STAGE-LEVEL
 $(foreach stage,$(STAGES) early equiv clean,$(foreach level,$(LEVELS),$(stage)-$(level))):
@@ -222,7 +223,7 @@ model:
 # flow steps and the grade's steps share no files but the patched sources,
 # which are made first, so they run side by side in three lanes, each with
 # its own log, printed once all have ended.
-CI_BENCH_STEPS   = verify eco-bench metal-bench
+CI_BENCH_STEPS   = verify eco-bench metal-bench lp-bench
 CI_FLOW_STEPS    = test-model check-cases synth-dte_encoder equiv-dte_encoder \
                    early-dte_encoder synth-dte_top early-dte_top check-reset-x landing-log \
                    check-inv-latency $(CI_TARGETS)
