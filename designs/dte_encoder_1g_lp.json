@@ -127,13 +127,13 @@
     "instance": "dut.u_enc0",
     "plusargs": [
       "+test=workload",
-      "+test=resets",
+      "+test=resets +then=gating",
       "+test=ordering",
       "+test=landing",
       "+test=credit",
       "+test=enable",
       "+test=ecc",
-      "+test=registers",
+      "+test=registers +then=counters",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",

@@ -137,13 +137,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=resets",
+      "+test=resets +then=gating",
       "+test=ordering",
       "+test=landing",
       "+test=credit",
       "+test=enable",
       "+test=ecc",
-      "+test=registers",
+      "+test=registers +then=counters",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
