@@ -21,7 +21,8 @@ LP_LANDING_FILES = $(LP_RTL) $(wildcard rtl/models/*.sv) \
 # Project checks on release 1.3
 # --------------------------------------------------------------------------
 LP_CHECKS = lp-check-slvt lp-check-reset-x lp-check-scan-shift lp-check-scan-shift-top \
-            lp-check-ir lp-check-flat-timing lp-check-inv-latency lp-check-channel lp-check-macro-floor
+            lp-check-ir lp-check-flat-timing lp-check-inv-latency lp-check-channel lp-check-macro-floor \
+            lp-check-counter-mutants
 .PHONY: lp-checks $(LP_CHECKS) signoff-lp lp-bench lp-power-tables
 
 lp-checks: $(LP_CHECKS)
@@ -72,6 +73,13 @@ lp-check-macro-floor:
 	    --config signoff/dte_encoder_1g_lp.toml
 	$(PYTHON) scripts/checks/macro_floor.py $(SIGNOFF_OUT)/dte_top_1g_lp/power/instances.tsv \
 	    --config signoff/dte_top_1g_lp.toml
+
+# The counter mutants left by the mutant draws, proved to change no count
+# of a per-core counter, and shown to change an ECC counter's
+lp-check-counter-mutants:
+	$(call require,$(LP_SRC)/rtl/top/dte_counter.sv $(LP_SRC)/rtl/common/dte_clock_gate.sv)
+	$(PYTHON) scripts/checks/counter_mutants.py $(LP_SRC)/rtl/top/dte_counter.sv \
+	    --gate $(LP_SRC)/rtl/common/dte_clock_gate.sv --work $(LP_CHECK_WORK)/counter_mutants
 
 # --------------------------------------------------------------------------
 # Power by unit and class

@@ -97,6 +97,22 @@ def test_macro_floor(table, status, message):
 
 
 # ==========================================================================
+# Counter mutants
+# ==========================================================================
+@pytest.mark.parametrize("counter, status, message", [
+    ("rtl/top/dte_counter.sv", PASS, "counter mutants: PASS"),
+    ("tests/cases/checks/counter_open_when_saturated.sv", FAIL,
+     "sum_carry_stuck_0          one-bit increment  FAIL     expected PASS"),
+    ("rtl/common/dte_clock_gate.sv", ERROR, "found 0 times in the counter"),
+])
+def test_counter_mutants(counter, status, message, tmp_path):
+    code, output = run("counter_mutants.py", os.path.join(ROOT, counter),
+                       "--gate", os.path.join(ROOT, "rtl", "common", "dte_clock_gate.sv"), "--work", str(tmp_path))
+    assert code == status, output
+    assert message in output
+
+
+# ==========================================================================
 # Invalidation latency
 # ==========================================================================
 @pytest.mark.parametrize("log, status, message", [
