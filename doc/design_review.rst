@@ -1076,8 +1076,9 @@ P-5 changed the plan's text and no logic.
        buffer's pointer gate opens for that reset or the macro's enable
        (lever 7). Section 14.4 names ``reset_n`` and each unit's
        ``rst_n`` from ``dte_reset``, never the port.
-     - four-state reset check of release 1.3; the bench's resets run;
-       directed case lp_reset_stalled (Section 14.7)
+     - directed case lp_reset_stalled of the gating test (Table 48),
+       the only test that fails with the reset term taken out of the
+       pointer gate; four-state reset check of release 1.3
    * - P-2
      - Lever 4 added (stage E's record, the packet's stage E and the XOR
        words behind supersets of their loads), lever 2 of the first plan
@@ -1088,18 +1089,19 @@ P-5 changed the plan's text and no logic.
      - The period registers' gate opens for reset, a new value at the
        port or a difference between the two registers (Table 46, lever
        2), so a new N is in use at e+3 as in Section 10.6.
-     - directed case lp_resync_period_idle (Section 14.7); the bench's
-       resynchronization cases
+     - directed case lp_resync_period_idle of the gating test (Table
+       48); the bench's resynchronization cases
    * - P-4
      - Section 14.4 gives the ring gate the ring write, the W push that
        does not go to the head register, resynchronized loads included.
-     - directed case lp_resync_same_line (Section 14.7); the bench's
-       resync_no_bubble and random runs
+     - directed case lp_resync_same_line of the gating test (Table 48),
+       which fails with the ring gate on the shadow's update and with a
+       ring gate that drops only resynchronized pushes
    * - P-5
      - Lever 6 names the 136 stored entries and the head register as the
        137th, on the free clock.
-     - directed case lp_order_wrap (Section 14.7); the bench's credit and
-       random runs
+     - directed case lp_order_wrap of the gating test (Table 48); the
+       bench's credit and random runs
    * - P-6
      - Section 14.5 keeps the 20 ps lag and trims each group within 8 ps
        at the fast corner. The tree stage reports every group's arrival.
@@ -1116,7 +1118,7 @@ P-5 changed the plan's text and no logic.
    * - P-9
      - Section 14.4 gives each counter's gate its reset, a write or an
        increment, and ECC_SYND and its hold flag no gate.
-     - the bench's registers run and the patched bench's counter case
+     - the bench's registers run and the counters test (Table 48)
    * - P-10
      - Section 7 says that the timer sees no edge through a gate with
        ``scan_en`` held at 1, although the cells pass every edge.

@@ -2410,7 +2410,11 @@ behind the ring gate, which opens for exactly that write.
 **Resynchronization count.** The count changes only in a cycle with
 reset, a rise of the enable, a new period or a valid D. Its gate opens in
 exactly those cycles, so the count that Section 10 defines is kept across
-every stretch in which D is empty.
+every stretch in which D is empty. The two period registers of Section
+10.6, which load on every cycle in release 1.2, load in release 1.3 only
+behind a gate that opens in reset, when ``cfg_resync_period`` differs
+from the port copy, or when the port copy differs from the value in use.
+Each register then holds exactly what it would hold ungated.
 
 **FREEZE and the ECC_SYND hold.** The register block keeps release 1.2's
 logic and gates unchanged. Each counter's gate opens for its reset, a
@@ -2468,10 +2472,41 @@ their estimates.
 ------------------------------
 
 The testbench of release 1.1 runs unchanged with the patches of release
-1.2, and the patched bench of release 1.3 adds a directed case for the
-saturation and the write terms of the event counters. The RTL patch of
-this section is applied after release 1.2's patches, so that releases
-1.0 to 1.2 build unchanged. The sign-off configurations
+1.2. The bench patch of release 1.3 adds two tests, each run after one of
+the twelve runs in the same simulation (``+then``), since sign-off takes
+twelve runs at most. Table 48 gives them. The RTL patch of this section
+is applied after release 1.2's patches, so that releases 1.0 to 1.2
+build unchanged.
+
+.. table:: Table 48. Tests added in release 1.3
+
+   ==========  ==============  =====================================================
+   Test        Runs after      Cases
+   ==========  ==============  =====================================================
+   counters    registers       Every per-core counter and both ECC counters preset
+                               to each value with one bit clear, to 2^32 - 3 and to
+                               2^32 - 1, then counted, a word with both halves
+                               corrected among them; each byte strobe alone on a
+                               saturated counter; stall counter writes meeting a
+                               stall; ``rst_n`` alone with every counter saturated
+                               and FREEZE at 1
+   gating      resets          lp_reset_stalled, ``rst_n`` of one, two and three
+                               edges with the funnel stalled and about 40 words
+                               buffered; lp_resync_period_idle, a new N with stage
+                               D empty in e+1 and e+2 and a load in D in e+3;
+                               lp_resync_same_line, a resynchronized load and a
+                               store of another core to its line in one cycle, in
+                               both orders, with the FIFO ring wrapped;
+                               lp_order_wrap, the order FIFO full and its write
+                               index past entry 136 at least four times
+   ==========  ==============  =====================================================
+
+A per-core counter's increment is one bit, so a saturated count closes
+its gate, and the saturating arm of its sum and the write term of its
+gate's enable can change no count. Mutants of those terms therefore
+survive every test. A project check proves each such mutant equal to the
+counter with scan_en at 0 and shows that the same mutants of the sum do
+change an ECC counter, whose increment can be two. The sign-off configurations
 ``dte_encoder_1g_lp`` and ``dte_top_1g_lp`` take the limits of their
 names. ``make signoff-lp`` builds both levels from the patched RTL, runs
 their sign-off and the project's checks on the new layouts.
