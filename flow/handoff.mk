@@ -174,6 +174,7 @@ HANDOFF_INLINE_SDC = awk -v folder=$(SDC_DIR) 'function emit(file,  line, status
     BEGIN { emit(ARGV[1]); }'
 
 HANDOFF_TITLE = Scoria-DTE hand-off views with periodic resynchronization
+handoff_comma := ,
 HANDOFF_NOTES = \
     --note '*.slow.*=SS 0.63 V 100 C' --note '*.typical.*=TT' --note '*.fast.*=FF' \
     --note '*.spef=extracted with the one set of RC rules of the kit' \
@@ -199,7 +200,7 @@ HANDOFF_NOTES += \
     --note '$(TOP_DESIGN)/*.odb=database of the router after the metal ECO on the hold ECO of release 1.1' \
     --note '$(TOP_DESIGN)/*.def=database after the metal ECO as DEF'
 else
-HANDOFF_TITLE := $(HANDOFF_TITLE), 1.0 GHz grade
+HANDOFF_TITLE := $(HANDOFF_TITLE), 1.0 GHz grade$(if $(filter 1g_lp,$(GRADE)),$(handoff_comma) release 1.3 with gated clocks)
 HANDOFF_NOTES += \
     --note '$(TOP_DESIGN)/*.lef=abstract of the database after the hold ECO, each layer closed past a 1 um edge band' \
     --note '*.sdc=sourced project files written in place' \
