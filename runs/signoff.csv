@@ -42,6 +42,33 @@ dte_encoder_1g,setup_slack_ns,0.044613
 dte_encoder_1g,synth_cells,21235
 dte_encoder_1g,timed_endpoints,43411
 dte_encoder_1g,wire_length_um,191806
+dte_encoder_1g_lp,bench_cycles,8343
+dte_encoder_1g_lp,bench_load_rate_pct,100
+dte_encoder_1g_lp,bench_load_rate_pct_n0,100
+dte_encoder_1g_lp,bench_load_rate_pct_n1,8
+dte_encoder_1g_lp,bench_load_rate_pct_n12,95.5
+dte_encoder_1g_lp,bench_load_rate_pct_n16,100
+dte_encoder_1g_lp,bench_load_rate_pct_n2,15.9
+dte_encoder_1g_lp,bench_load_rate_pct_n255,100
+dte_encoder_1g_lp,bench_load_rate_pct_n32,100
+dte_encoder_1g_lp,bench_load_rate_pct_n4,31.8
+dte_encoder_1g_lp,bench_load_rate_pct_n8,63.6
+dte_encoder_1g_lp,bench_mean_packet_bytes,9.1
+dte_encoder_1g_lp,bench_miss_rate,0.321
+dte_encoder_1g_lp,bench_store_rate,0.702
+dte_encoder_1g_lp,cell_area_um2,4459.37
+dte_encoder_1g_lp,cell_power_mw,2.25562
+dte_encoder_1g_lp,core_area_um2,11544.5
+dte_encoder_1g_lp,die_area_um2,11544.5
+dte_encoder_1g_lp,excepted_endpoints,0
+dte_encoder_1g_lp,exceptions,1
+dte_encoder_1g_lp,hold_slack_ns,0.00787
+dte_encoder_1g_lp,period_ns,1
+dte_encoder_1g_lp,power_mw,10.6135
+dte_encoder_1g_lp,setup_slack_ns,0.041807
+dte_encoder_1g_lp,synth_cells,21057
+dte_encoder_1g_lp,timed_endpoints,43441
+dte_encoder_1g_lp,wire_length_um,195134
 dte_encoder_eco,bench_cycles,8343
 dte_encoder_eco,bench_load_rate_pct,100
 dte_encoder_eco,bench_load_rate_pct_n0,100
@@ -111,6 +138,33 @@ dte_top_1g,setup_slack_ns,0.024329
 dte_top_1g,synth_cells,12014
 dte_top_1g,timed_endpoints,19711
 dte_top_1g,wire_length_um,165535
+dte_top_1g_lp,bench_cycles,8343
+dte_top_1g_lp,bench_load_rate_pct,100
+dte_top_1g_lp,bench_load_rate_pct_n0,100
+dte_top_1g_lp,bench_load_rate_pct_n1,8
+dte_top_1g_lp,bench_load_rate_pct_n12,95.5
+dte_top_1g_lp,bench_load_rate_pct_n16,100
+dte_top_1g_lp,bench_load_rate_pct_n2,15.9
+dte_top_1g_lp,bench_load_rate_pct_n255,100
+dte_top_1g_lp,bench_load_rate_pct_n32,100
+dte_top_1g_lp,bench_load_rate_pct_n4,31.8
+dte_top_1g_lp,bench_load_rate_pct_n8,63.6
+dte_top_1g_lp,bench_mean_packet_bytes,9.1
+dte_top_1g_lp,bench_miss_rate,0.321
+dte_top_1g_lp,bench_store_rate,0.702
+dte_top_1g_lp,cell_area_um2,2408.28
+dte_top_1g_lp,cell_power_mw,3.17616
+dte_top_1g_lp,core_area_um2,73989
+dte_top_1g_lp,die_area_um2,73989
+dte_top_1g_lp,excepted_endpoints,0
+dte_top_1g_lp,exceptions,1
+dte_top_1g_lp,hold_slack_ns,0.00747
+dte_top_1g_lp,period_ns,1
+dte_top_1g_lp,power_mw,53.8712
+dte_top_1g_lp,setup_slack_ns,0.028409
+dte_top_1g_lp,synth_cells,11752
+dte_top_1g_lp,timed_endpoints,19792
+dte_top_1g_lp,wire_length_um,164189
 dte_top_1g_metal,bench_cycles,8343
 dte_top_1g_metal,bench_load_rate_pct,100
 dte_top_1g_metal,bench_load_rate_pct_n0,100
