@@ -221,9 +221,13 @@ model:
 
 # Every step runs, and the summary line counts them. The bench steps, the
 # flow steps and the grade's steps share no files but the patched sources,
-# which are made first, so they run side by side in three lanes, each with
+# which are made first, so they run side by side in four lanes, each with
 # its own log, printed once all have ended.
-CI_BENCH_STEPS   = verify eco-bench metal-bench lp-bench
+CI_BENCH_STEPS   = verify
+
+# The benches of the patched copies, each a build of the whole top
+CI_PATCHED_STEPS   = eco-bench metal-bench lp-bench
+CI_PATCHED_THREADS ?= 4
 CI_FLOW_STEPS    = test-model check-cases synth-dte_encoder equiv-dte_encoder \
                    early-dte_encoder synth-dte_top early-dte_top check-reset-x landing-log \
                    check-inv-latency $(CI_TARGETS)
@@ -244,10 +248,11 @@ ci-lane:
 	@passed=0; failed=0; \
 	for step in $(STEPS); do \
 	    echo "==== $$step"; \
+	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); echo "==== $$step passed"; \
+	        passed=$$((passed + 1)); echo "==== $$step passed in $$(( $$(date +%s) - start )) s"; \
 	    else \
-	        failed=$$((failed + 1)); echo "==== $$step FAILED"; \
+	        failed=$$((failed + 1)); echo "==== $$step FAILED in $$(( $$(date +%s) - start )) s"; \
 	    fi; \
 	done; \
 	echo "$$passed $$failed" > $(LANE_RESULT)
@@ -259,14 +264,16 @@ ci: | build
 	$(MAKE) --no-print-directory eco-src > build/ci/eco-src.log 2>&1 || { cat build/ci/eco-src.log; exit 1; }; \
 	$(MAKE) --no-print-directory ci-lane STEPS="$(CI_BENCH_STEPS)" \
 	    LANE_RESULT=build/ci/bench.result > build/ci/bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory ci-lane STEPS="$(CI_PATCHED_STEPS)" THREADS=$(CI_PATCHED_THREADS) \
+	    LANE_RESULT=build/ci/patched.result > build/ci/patched.log 2>&1 & patched=$$!; \
 	$(MAKE) --no-print-directory ci-lane STEPS="$(CI_FLOW_STEPS)" THREADS=$(CI_FLOW_THREADS) \
 	    LANE_RESULT=build/ci/flow.result > build/ci/flow.log 2>&1 & flow=$$!; \
 	$(MAKE) --no-print-directory ci-lane STEPS="$(CI_GRADE_STEPS)" THREADS=$(CI_GRADE_THREADS) \
 	    LANE_RESULT=build/ci/grade.result > build/ci/grade.log 2>&1 & grade=$$!; \
-	wait $$bench; wait $$flow; wait $$grade; \
-	cat build/ci/bench.log build/ci/flow.log build/ci/grade.log; \
+	wait $$bench; wait $$patched; wait $$flow; wait $$grade; \
+	cat build/ci/bench.log build/ci/patched.log build/ci/flow.log build/ci/grade.log; \
 	passed=0; failed=0; \
-	for lane in bench flow grade; do \
+	for lane in bench patched flow grade; do \
 	    if [ -s build/ci/$$lane.result ]; then \
 	        read lane_passed lane_failed < build/ci/$$lane.result; \
 	    else \
