@@ -76,3 +76,11 @@ run,level,stage,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 034d,dte_top_1g_metal,signoff,24.2,0.0,8.0,0,0,2402.8,16825,829a603,make signoff-metal --release in a fresh clone with the record; both SIGNOFF PASS (29 and 31 passed); exit 0
 034b,dte_top_1g,signoff,24.3,0.0,7.9,0,0,2402.8,16825,e719d6e,make signoff-1g --release in a fresh clone; both SIGNOFF PASS; equal to run 030
 034c,dte_top_eco,signoff,43.8,0.0,2.1,0,0,,16851,e719d6e,make signoff --release in a fresh clone; all four SIGNOFF PASS; record equal to run 024
+035,dte_top_1g_metal,power,,,,,,,16825,297f742,power check alone on release 1.2's layouts of run 034; 15.093 and 73.33 mW; tables by unit and class
+036a,dte_encoder_1g_lp,final,32.3,0.0,7.7,0,0,,24613,4b6a710,release 1.3 partition P4: SRAM gates; lane; resync; shadow and ring; stage E; packet; XOR gates; leaves at 62 ps; cells 2.256 mW
+036b,dte_top_1g_lp,eco,30.2,0.0,9.1,0,0,,16659,4b6a710,release 1.3 top T11: release 1.1's trunk balance with 197 BUFx2; axi_clk aimed 45 ps ahead; routed gap +11.0 and -10.4 ps
+036c,dte_encoder_1g_lp,signoff,41.8,0.0,7.9,0,0,4459.4,24613,10137a7,signoff --record; SIGNOFF PASS (28 passed); 10.613 mW; 2.256 mW in cells
+036d,dte_top_1g_lp,signoff,28.4,0.0,7.5,0,0,2408.3,16659,10137a7,signoff --record; SIGNOFF PASS (29 passed); 53.871 mW; 3.176 mW in top cells; flat 44.2 and 7.7 ps
+037a,dte_top_eco,signoff,43.8,0.0,2.1,0,0,,16851,4b6a710,make signoff --release in a fresh clone; all four SIGNOFF PASS; record equal to run 024
+037b,dte_top_1g,signoff,24.3,0.0,7.9,0,0,2402.8,16825,4b6a710,make signoff-1g --release in a fresh clone; both SIGNOFF PASS; record equal to run 030
+037c,dte_top_1g_metal,signoff,24.2,0.0,8.0,0,0,2402.8,16825,5d1be83,make signoff-metal --release in a fresh clone; both SIGNOFF PASS; record equal to run 034
