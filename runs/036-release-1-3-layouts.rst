@@ -304,9 +304,10 @@ with that sum's carry stuck at 0, and the counters test now does too.
 9 Not Checked
 =============
 
-The seed 2 draw ran before the gating test and the word with both
-halves corrected were added to the bench, and was not repeated. The
-mutant check's own proof did not settle the four counter survivors in
+The seed 2 draw of this section ran before the gating test and the
+word with both halves corrected were added to the bench; run 037
+repeated it on the final bench with the same result. The mutant check's
+own proof did not settle the four counter survivors in
 its minute, so only the project's proof shows them equal. The tag and
 trace-buffer macros have typical views only, so their power and paths
 are estimates, as the sign-off notes say. No power figure was taken at

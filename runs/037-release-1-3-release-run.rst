@@ -125,8 +125,20 @@ clone of 059aa39 with an empty HOME, ``.ci/run`` gave::
 
 That run overlapped the hand-off of section 3 only.
 
-6 Not Checked
-=============
+6 Second Mutant Draw
+====================
+
+The extra draw of run 036 was repeated on the final bench, in the
+working tree at 16f6af5 with the sources of run 036::
+
+   signoff run -j 12 signoff/dte_top_1g_lp.toml --only lock,design,bench,mutants --seed 2 --out build/so-seed2b
+
+It caught 29 of 30 and 17 of 20, with the same four survivors in
+``dte_counter.sv`` (13, 91, 93 and 107), which the counter mutant proofs
+of the release run show to change no per-core count.
+
+7 Not Checked
+==============
 
 The release run and the earlier releases ran side by side with other
 work on the machine, so their times are not those of a quiet machine.

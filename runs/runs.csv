@@ -84,3 +84,5 @@ run,level,stage,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 037a,dte_top_eco,signoff,43.8,0.0,2.1,0,0,,16851,4b6a710,make signoff --release in a fresh clone; all four SIGNOFF PASS; record equal to run 024
 037b,dte_top_1g,signoff,24.3,0.0,7.9,0,0,2402.8,16825,4b6a710,make signoff-1g --release in a fresh clone; both SIGNOFF PASS; record equal to run 030
 037c,dte_top_1g_metal,signoff,24.2,0.0,8.0,0,0,2402.8,16825,5d1be83,make signoff-metal --release in a fresh clone; both SIGNOFF PASS; record equal to run 034
+037d,dte_top_1g_lp,mutants,,,,,,,,16f6af5,extra draw --seed 2 on the final bench; 29/30 and 17/20; survivors 13 91 93 107 in dte_counter.sv proved equal by lp-check-counter-mutants
+037e,dte_top_1g_lp,signoff,28.4,0.0,7.5,0,0,2408.3,16659,47bc358,make signoff-lp --release in a fresh clone; both SIGNOFF PASS (29 and 30 passed); record equal to run 036; every project check; exit 0
