@@ -1065,22 +1065,31 @@ module dte_tb;
       expect_sync();
     end
 
-    // rst_n while the AXI side holds a write: no effect, no replay afterwards
+    // rst_n alone: a read returns the reset value, and a register write
+    // offered while rst_n is in effect waits for its end, then acts once
     section("register writes while rst_n is in effect");
     sync_mark  = sb.syncs;
     rst_n_next = 1'b0;
     cycles(6);
-    axi_write(R_ECC_CORR, 32'h0000_0055);
-    axi_write(R_INJECT, 32'h0000_0083);
     axi_read(R_ECC_CORR, d);
     if (d !== 32'h0) fail($sformatf("ECC_CORR reads %08h while rst_n is in effect", d));
-    cycles(4);
-    rst_n_next = 1'b1;
+    fork
+      begin
+        axi_write(R_ECC_CORR, 32'h0000_0055);
+        axi_write(R_INJECT, 32'h0000_0003);
+      end
+      begin
+        cycles(30);
+        rst_n_next = 1'b1;
+      end
+    join
     cycles(2);
     expect_sync();
     store_burst(12);
-    expect_reg(R_ECC_CORR, 32'h0, 32'hFFFF_FFFF, "after writes during rst_n");
-    expect_reg(R_INJECT, 32'h0, 32'h0000_8080, "armed by a write during rst_n");
+    expect_reg(R_ECC_CORR, 32'h0000_0055, 32'hFFFF_FFFF, "written while rst_n was in effect");
+    expect_reg(R_INJECT, 32'h0000_0003, 32'h0000_FFFF, "written while rst_n was in effect");
+    axi_write(R_ECC_CORR, 32'h0);
+    axi_write(R_INJECT, 32'h0);
 
     // Both resets together, then traffic at once
     section("both resets in mid-traffic");

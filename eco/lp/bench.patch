@@ -8,7 +8,7 @@
    int      seed       = 1;
    real     period_ns  = 1.111;
    real     high_ns    = 0.555;
-@@ -3750,6 +3751,456 @@
+@@ -3769,6 +3770,456 @@
    endtask
  
    // ==========================================================================
@@ -465,7 +465,7 @@
    // Replay of the directed trace cases
    // ==========================================================================
  
-@@ -4051,7 +4502,20 @@
+@@ -4070,7 +4521,20 @@
      $display("run %s seed %0d period %0.3f ns", test_name, seed, period_ns);
      started = 1'b1;
  
@@ -487,7 +487,7 @@
        "workload":  test_workload();
        "resets":    test_resets();
        "ordering":  test_ordering();
-@@ -4062,11 +4526,11 @@
+@@ -4081,11 +4545,11 @@
        "registers": test_registers();
        "random":    test_random();
        "cases":     test_cases();

@@ -375,7 +375,7 @@
        set_enable(1'b1);
        expect_sync();
      end
-@@ -1154,6 +1252,7 @@
+@@ -1163,6 +1261,7 @@
      traffic(200, 50);
  
      resync_resets();
@@ -383,7 +383,7 @@
    endtask
  
    // ==========================================================================
-@@ -1914,23 +2013,27 @@
+@@ -1923,23 +2022,27 @@
    // ==========================================================================
  
    task automatic inject_single(int pos_a, int pos_b, bit en_b, int expect_corr,
@@ -421,7 +421,7 @@
      axi_read(R_INJECT, inj);
      if (inj[7] !== 1'b0 || inj[15] !== 1'b0) fail($sformatf("INJECT still armed: %08h", inj));
    endtask
-@@ -1949,12 +2052,14 @@
+@@ -1958,12 +2061,14 @@
      expect_sync();
      wait_quiet();
      axi_read(R_ECC_UNCORR, count_after);
@@ -440,7 +440,7 @@
      // Decoding after the resynchronization
      traffic(150, 50);
      wait_quiet();
-@@ -2030,6 +2135,8 @@
+@@ -2039,6 +2144,8 @@
          expect_reg(r_pkts(k), sb.pkts[k], 32'hFFFF_FFFF, $sformatf("CORE_PKTS[%0d], parity %0d", k, parity));
      end
      traffic(200, 50);
@@ -449,7 +449,7 @@
    endtask
  
    // ==========================================================================
-@@ -2083,7 +2190,7 @@
+@@ -2092,7 +2199,7 @@
      start_up(1'b0);
  
      // Reset values
@@ -458,7 +458,7 @@
      expect_reg(R_STATUS, 32'h0, 32'h0005_0FFF, "STATUS reset");
      expect_reg(R_ECC_CORR, 32'h0);
      expect_reg(R_ECC_UNCORR, 32'h0);
-@@ -2093,10 +2200,10 @@
+@@ -2102,10 +2209,10 @@
  
      // CTRL fields and strobes, with ENABLE kept 0
      axi_write(R_CTRL, 32'hFFFF_FE00, 4'b0010);
@@ -472,7 +472,7 @@
      axi_write(R_CTRL, 32'h0, 4'b0010);
  
      // Unmapped offsets and read-only registers
-@@ -2192,6 +2299,8 @@
+@@ -2201,6 +2308,8 @@
      resync_period_change(8'd4, 8'd4, 1);
      resync_period_change(8'd4, 8'd7, 2);
      check_counters("after the resynchronization");
@@ -481,7 +481,7 @@
    endtask
  
    // ==========================================================================
-@@ -2390,9 +2499,9 @@
+@@ -2399,9 +2508,9 @@
        while (now() < write_at) cycles(1);
        axi_plain = 1'b1;
        case (keep)
@@ -494,7 +494,7 @@
        endcase
        axi_plain = 1'b0;
        e = axi_hs_cycle + 3;
-@@ -3107,6 +3216,540 @@
+@@ -3116,6 +3225,550 @@
    endtask
  
    // ==========================================================================
@@ -917,8 +917,9 @@
 +    end
 +  endtask
 +
-+  // A counter write whose clk pulse is in the last cycle of rst_n, or whose
-+  // handshake completes in the first cycle after it
++  // A counter write offered in the last cycles of rst_n, which waits for the
++  // end of the reset and acts, or one whose handshake completes in the first
++  // cycle after it
 +  task automatic write_at_reset_end(bit first_after);
 +    bit [31:0] value = first_after ? 32'h0000_0A01 : 32'h0000_0A02;
 +    int        h;
@@ -929,7 +930,14 @@
 +    cycles(6);
 +    h = handshake_cycle(now() + 6);
 +    fork
-+      write_at(R_ECC_CORR, value, h);
++      if (first_after) begin
++        write_at(R_ECC_CORR, value, h);
++      end else begin
++        while (now() < h - 3) cycles(1);
++        axi_plain = 1'b1;
++        axi_write(R_ECC_CORR, value);
++        axi_plain = 1'b0;
++      end
 +      begin
 +        // Released by edge m = h + 3, or m = h - 2 with the handshake in m + 2
 +        while (now() < h + (first_after ? -4 : 1)) cycles(1);
@@ -938,9 +946,11 @@
 +    join
 +    cycles(2);
 +    expect_sync();
-+    if (first_after ? (rst_m + 2 != h) : (rst_m + 1 != h + 4)) fail("rst_n released at the wrong edge");
-+    expect_reg(R_ECC_CORR, first_after ? value : 32'h0, 32'hFFFF_FFFF,
-+               first_after ? "written in the first cycle after rst_n" : "pulse in the last cycle of rst_n");
++    if (first_after ? (rst_m + 2 != h) : (rst_m != h + 3)) fail("rst_n released at the wrong edge");
++    if (!first_after && axi_hs_cycle < rst_m + 2)
++      fail($sformatf("counter write taken in cycle %0d, before the end of rst_n at edge %0d", axi_hs_cycle, rst_m));
++    expect_reg(R_ECC_CORR, value, 32'hFFFF_FFFF,
++               first_after ? "written in the first cycle after rst_n" : "offered in the last cycles of rst_n");
 +    axi_write(R_ECC_CORR, 32'h0);
 +  endtask
 +
@@ -1035,7 +1045,7 @@
    // Replay of the directed trace cases
    // ==========================================================================
  
-@@ -3141,7 +3784,7 @@
+@@ -3150,7 +3803,7 @@
      return line.substr(0, 1) == "//";
    endfunction
  
@@ -1044,7 +1054,7 @@
      int        fd;
      string     line;
      int        n;
-@@ -3164,11 +3807,23 @@
+@@ -3173,11 +3826,23 @@
      bit        has_period = 1'b0;
      bit [7:0]  period = '0;
  
@@ -1070,7 +1080,7 @@
        return;
      end
      sb.case_pkts.delete();
-@@ -3182,9 +3837,9 @@
+@@ -3191,9 +3856,9 @@
      $fclose(fd);
  
      // A period line sets N, which is written together with ENABLE
@@ -1082,7 +1092,7 @@
        return;
      end
      while (!$feof(fd)) begin
-@@ -3196,6 +3851,29 @@
+@@ -3205,6 +3870,29 @@
          has_period = 1'b1;
          continue;
        end
@@ -1112,7 +1122,7 @@
        n = $sscanf(line, "%h %h %h %h %h %h %h", core, offer_cycle, kind, addr, data, be, ts);
        if (n != 7) begin
          fail($sformatf("%s.ops: unreadable line %s", name, line));
-@@ -3208,6 +3886,7 @@
+@@ -3217,6 +3905,7 @@
  
      start_up(1'b1, period);
      cycle0 = now() + 1;
@@ -1120,7 +1130,7 @@
      sb.seen_emitted.delete();
      sb.seen_resync.delete();
      foreach (case_ops[i]) begin
-@@ -3222,9 +3901,15 @@
+@@ -3231,9 +3920,15 @@
      sb.case_syncs  = 1;
      clear_phase_log();
      phase_log = 1'b1;
@@ -1136,7 +1146,7 @@
  
      // Accepted as the case intends: from the offer cycle, or the cycle after
      // the previous acceptance, and later only behind emitting operations'
-@@ -3251,7 +3936,8 @@
+@@ -3260,7 +3955,8 @@
          prev = phase_acc[k][i];
        end
      end
@@ -1146,7 +1156,7 @@
      else if (late > 0) note($sformatf("case %s: %0d operations accepted later than the case intends", name, late));
      if (sb.case_pkts.size() != 0)
        fail($sformatf("case %s: %0d expected packets never came, first %s", name,
-@@ -3276,6 +3962,23 @@
+@@ -3285,6 +3981,23 @@
      end
      $fclose(fd);
      if (count == 0) fail("no trace case was replayed");
@@ -1170,7 +1180,7 @@
    endtask
  
    // ==========================================================================
-@@ -3292,7 +3995,15 @@
+@@ -3301,7 +4014,15 @@
          2: begin fnl_mode = 1; end
          default: begin fnl_mode = 2; fnl_pct = 90; end
        endcase
@@ -1187,7 +1197,7 @@
        if (fnl_mode == 1) fnl_mode = 0;
        if (toggles && chance(40)) begin
          fork
-@@ -3370,6 +4081,8 @@
+@@ -3379,6 +4100,8 @@
      // Counters and status against the bench's own counts
      for (int k = 0; k < 4; k++) offers[k].delete();
      check_counters("at the end");
