@@ -50,7 +50,7 @@ lp-check-ir:
 	    IR_TOP_REPORT=$(SIGNOFF_OUT)/dte_top_1g_lp/report.json
 
 lp-check-flat-timing:
-	$(MAKE) --no-print-directory check-flat-timing CHECK_WORK=$(LP_CHECK_WORK) FLAT_SDC_DIR=constraints/1g_lp \
+	$(MAKE) --no-print-directory check-flat-timing CHECK_WORK=$(LP_CHECK_WORK) FLAT_SDC_DIR=constraints/1g_lp FLAT_HOLD_MIN_PS=5 \
 	    FLAT_PARTITION_NETLIST=$(LP_PARTITION)/final.v \
 	    FLAT_PARTITION_SPEF=$(LP_PARTITION)/dte_encoder.slow.spef \
 	    FLAT_TOP_NETLIST=$(LP_TOP)/eco.v FLAT_TOP_SPEF=$(LP_TOP)/eco.spef
@@ -120,6 +120,6 @@ signoff-lp: | build
 	signoff run -j $(LP_SIGNOFF_JOBS) $(LP_SIGNOFF_FLAGS) signoff/dte_top_1g_lp.toml \
 	    --out $(SIGNOFF_OUT)/dte_top_1g_lp || failed=1; \
 	for step in $(LP_CHECKS) lp-power-tables; do \
-	    $(MAKE) --no-print-directory $$step || { failed=1; echo "==== $$step FAILED"; }; \
+	    $(MAKE) --no-print-directory $$step || $(call step_missed,$$step); \
 	done; \
 	test $$failed -eq 0

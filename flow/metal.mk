@@ -184,7 +184,7 @@ metal-check-ir:
 	    IR_TOP_REPORT=$(SIGNOFF_OUT)/dte_top_1g_metal/report.json
 
 metal-check-flat-timing:
-	$(MAKE) --no-print-directory check-flat-timing CHECK_WORK=$(METAL_CHECK_WORK) FLAT_SDC_DIR=constraints/1g \
+	$(MAKE) --no-print-directory check-flat-timing CHECK_WORK=$(METAL_CHECK_WORK) FLAT_SDC_DIR=constraints/1g FLAT_HOLD_MIN_PS=5 \
 	    FLAT_PARTITION_NETLIST=$(METAL_PARTITION)/final.v \
 	    FLAT_PARTITION_SPEF=$(METAL_PARTITION)/dte_encoder.slow.spef \
 	    FLAT_TOP_NETLIST=$(METAL_BUILD)/metal.v FLAT_TOP_SPEF=$(METAL_BUILD)/metal.spef
@@ -221,7 +221,7 @@ signoff-metal: | build
 	signoff run -j $(METAL_SIGNOFF_JOBS) $(METAL_SIGNOFF_FLAGS) signoff/dte_top_1g_metal.toml \
 	    --out $(SIGNOFF_OUT)/dte_top_1g_metal || failed=1; \
 	for step in $(METAL_CHECKS); do \
-	    $(MAKE) --no-print-directory $$step || { failed=1; echo "==== $$step FAILED"; }; \
+	    $(MAKE) --no-print-directory $$step || $(call step_missed,$$step); \
 	done; \
 	test $$failed -eq 0
 

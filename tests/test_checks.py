@@ -132,26 +132,28 @@ def test_inv_latency(log, status, message):
 # ==========================================================================
 # Flat timing report
 # ==========================================================================
-@pytest.mark.parametrize("logs, status, message", [
-    (["func=flat_func.log", "shift=flat_shift.log"], PASS, "flat timing PASS"),
-    (["func=flat_func_negative.log"], FAIL, "func   slow        -7.9       3.1   FAIL"),
-    (["func=flat_func_hold.log"], FAIL, "func   fast       310.8      -1.5   FAIL"),
-    (["func=flat_func_unparsed.log"], ERROR, "cannot read 'FLAT_TIMING mode=func corner=fast"),
-    (["func=flat_func_one_corner.log"], ERROR, "no result for setup at fast, hold at fast"),
-    (["func=flat_func_unconstrained.log"], ERROR, "nothing was timed for setup at slow"),
-    (["func=flat_func_unannotated.log"], ERROR, "42371 unannotated drivers"),
-    (["func=flat_func_error.log"], ERROR, "the run reported '[ERROR STA-1670]"),
-    (["func=flat_func_dangling.log"], PASS, "flat timing PASS"),
-    (["func=flat_func_dangling_short.log"], ERROR, "1 unannotated drivers"),
-    (["shift=flat_func.log"], ERROR, "unexpected result"),
-    (["func=no_such.log"], ERROR, "missing"),
+@pytest.mark.parametrize("logs, options, status, message", [
+    (["func=flat_func.log", "shift=flat_shift.log"], ["--hold-min-ps", "0"], PASS, "flat timing PASS"),
+    (["func=flat_func.log"], [], FAIL, "func   slow        12.4       3.1   FAIL"),
+    (["func=flat_func_margin.log"], [], PASS, "flat timing PASS"),
+    (["func=flat_func_negative.log"], ["--hold-min-ps", "0"], FAIL, "func   slow        -7.9       3.1   FAIL"),
+    (["func=flat_func_hold.log"], ["--hold-min-ps", "0"], FAIL, "func   fast       310.8      -1.5   FAIL"),
+    (["func=flat_func_unparsed.log"], [], ERROR, "cannot read 'FLAT_TIMING mode=func corner=fast"),
+    (["func=flat_func_one_corner.log"], [], ERROR, "no result for setup at fast, hold at fast"),
+    (["func=flat_func_unconstrained.log"], [], ERROR, "nothing was timed for setup at slow"),
+    (["func=flat_func_unannotated.log"], [], ERROR, "42371 unannotated drivers"),
+    (["func=flat_func_error.log"], [], ERROR, "the run reported '[ERROR STA-1670]"),
+    (["func=flat_func_dangling.log"], ["--hold-min-ps", "0"], PASS, "flat timing PASS"),
+    (["func=flat_func_dangling_short.log"], [], ERROR, "1 unannotated drivers"),
+    (["shift=flat_func.log"], [], ERROR, "unexpected result"),
+    (["func=no_such.log"], [], ERROR, "missing"),
 ])
-def test_flat_timing_report(logs, status, message):
+def test_flat_timing_report(logs, options, status, message):
     modes = []
     for entry in logs:
         mode, name = entry.split("=")
         modes += ["--mode", f"{mode}={case(name)}"]
-    code, output = run("flat_timing.py", "--parse", *modes)
+    code, output = run("flat_timing.py", "--parse", *modes, *options)
     assert code == status, output
     assert message in output
 
@@ -168,10 +170,29 @@ def test_flat_timing_missing_inputs(tmp_path):
 # ==========================================================================
 # Four-state reset
 # ==========================================================================
+# The patched copies of releases 1.3 and 1.4, which make reset-src writes
+def release_files(tmp_path, copy):
+    with open(os.path.join(ROOT, "designs", "dte_top_1g_reset.json")) as handle:
+        files = [os.path.join(ROOT, path.replace("build/reset/src", copy)) for path in json.load(handle)["files"]]
+    missing = [path for path in files if not os.path.isfile(path)]
+    assert not missing, f"make reset-src first: missing {missing[0]}"
+    listing = tmp_path / "files.txt"
+    listing.write_text("\n".join(files) + "\n")
+    return str(listing)
+
+
 def test_reset_x_rtl(tmp_path):
-    code, output = run("reset_x.py", "--sim", simulator(), "--work", str(tmp_path))
+    listing = release_files(tmp_path, "build/reset/src")
+    code, output = run("reset_x.py", "--sim", simulator(), "--files", listing, "--work", str(tmp_path / "work"))
     assert code == PASS, output
     assert "RESET_X PASS" in output
+
+
+def test_reset_x_catches_a_valid_in_the_first_cycle(tmp_path):
+    listing = release_files(tmp_path, "build/lp/src")
+    code, output = run("reset_x.py", "--sim", simulator(), "--files", listing, "--work", str(tmp_path / "work"))
+    assert code == FAIL, output
+    assert "RESET_X FAIL cycle 2: s_axi_bvalid is x" in output
 
 
 def test_reset_x_catches_an_unreset_register(tmp_path):

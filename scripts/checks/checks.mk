@@ -97,6 +97,9 @@ FLAT_TOP_NETLIST       ?= build/dte_top/eco/eco.v
 FLAT_TOP_SPEF          ?= build/dte_top/eco/eco.spef
 FLAT_MODES             ?= func shift
 FLAT_SDC_DIR           ?= constraints
+# Least hold slack in ps. Release 1.0's limit is no negative slack, and the
+# 1.0 GHz grade keeps 5 ps beyond the uncertainty, so its targets give 5.
+FLAT_HOLD_MIN_PS       ?= 0
 
 check-flat-timing: THREADS = $(CHECK_THREADS)
 check-flat-timing:
@@ -107,7 +110,7 @@ check-flat-timing:
 	    --partition-netlist $(FLAT_PARTITION_NETLIST) --partition-spef $(FLAT_PARTITION_SPEF) \
 	    --libs-slow $(CHECK_LIBS_SLOW) --libs-fast $(CHECK_LIBS_FAST) \
 	    $(foreach mode,$(FLAT_MODES),--mode $(mode)=$(FLAT_SDC_DIR)/dte_top.$(mode).sdc) \
-	    --log-dir $(CHECK_WORK)/flat_timing
+	    --hold-min-ps $(FLAT_HOLD_MIN_PS) --log-dir $(CHECK_WORK)/flat_timing
 
 # --------------------------------------------------------------------------
 # Invalidation latency (landing run of the testbench)
@@ -134,7 +137,8 @@ check-inv-latency:
 # --------------------------------------------------------------------------
 # Good and bad inputs of every check
 # --------------------------------------------------------------------------
-check-cases:
+# The reset checks read the patched copies of releases 1.3 and 1.4
+check-cases: $(RESET_SRC)/applied
 	CHECK_SIM="$(CHECK_SIM)" $(PYTHON) -m pytest -q tests/test_checks.py
 
 # --------------------------------------------------------------------------
@@ -228,7 +232,7 @@ grade-check-ir:
 	    IR_TOP_REPORT=$(SIGNOFF_OUT)/dte_top_1g/report.json
 
 grade-check-flat-timing:
-	$(MAKE) --no-print-directory check-flat-timing CHECK_WORK=$(GRADE_CHECK_WORK) FLAT_SDC_DIR=constraints/1g \
+	$(MAKE) --no-print-directory check-flat-timing CHECK_WORK=$(GRADE_CHECK_WORK) FLAT_SDC_DIR=constraints/1g FLAT_HOLD_MIN_PS=5 \
 	    FLAT_PARTITION_NETLIST=build/1g/dte_encoder/final/final.v \
 	    FLAT_PARTITION_SPEF=build/1g/dte_encoder/final/dte_encoder.slow.spef \
 	    FLAT_TOP_NETLIST=build/1g/dte_top/eco/eco.v FLAT_TOP_SPEF=build/1g/dte_top/eco/eco.spef

@@ -5,7 +5,9 @@
 # ==========================================================================
 """Run flat_timing.tcl once per mode on the top's and the partition's
 final netlists and parasitics, read the worst setup and hold slack at the
-slow and fast corners from its log, and fail on a negative slack.
+slow and fast corners from its log, and fail on a negative setup slack or
+a hold slack below --hold-min-ps (5 ps by default, the margin beyond the
+uncertainty that the 1.0 GHz grade keeps at every timed end).
 
 With --parse the given logs are read without running anything.
 """
@@ -119,6 +121,7 @@ def main():
     parser.add_argument("--libs-fast", nargs="+", default=[])
     parser.add_argument("--log-dir", default="build/checks/flat_timing")
     parser.add_argument("--unannotated", type=int, default=0, help="most drivers allowed without parasitics")
+    parser.add_argument("--hold-min-ps", type=float, default=5.0, help="least hold slack that passes")
     parser.add_argument("--timeout", type=float, default=3600)
     args = parser.parse_args()
 
@@ -159,12 +162,13 @@ def main():
         return 2
 
     failed = False
+    print(f"hold passes at {args.hold_min_ps:.1f} ps or more")
     print(f"{'mode':<6} {'corner':<6} {'setup':>9} {'hold':>9}   ps")
     for name, _ in modes:
         for corner in CORNERS:
             setup = results[name][(corner, "setup")]
             hold = results[name][(corner, "hold")]
-            verdict = "ok" if setup >= 0 and hold >= 0 else "FAIL"
+            verdict = "ok" if setup >= 0 and hold >= args.hold_min_ps else "FAIL"
             failed |= verdict == "FAIL"
             print(f"{name:<6} {corner:<6} {setup:>9.1f} {hold:>9.1f}   {verdict}")
     print(f"flat timing {'FAIL' if failed else 'PASS'}")

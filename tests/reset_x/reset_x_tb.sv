@@ -9,7 +9,6 @@ module reset_x_tb;
 
   localparam real HALF      = 0.5555;
   localparam int  FIRST     = 2;
-  localparam int  ACTED     = 4;
   localparam int  HOLD      = 8;
   localparam int  RUN       = 48;
   localparam int  PULSE_CLK = 24;
@@ -109,9 +108,8 @@ module reset_x_tb;
   // Checks
   // ========================================================================
   // Sampled in the middle of each clk cycle, with k = 0 in both domains.
-  // Readies and fnl_valid are forced low from the first cycle in reset
-  // (clk cycle 2, axi_clk cycle 1). The AXI valids are plain registers and
-  // are known only once reset has acted, from axi_clk cycle 2 (clk cycle 4).
+  // Every ready and valid is judged from the first cycle in reset (clk
+  // cycle 2, axi_clk cycle 1), before any unit reset register has acted.
   int errors  = 0;
   int checked = 0;
 
@@ -133,11 +131,9 @@ module reset_x_tb;
       known("s_axi_awready", s_axi_awready);
       known("s_axi_wready", s_axi_wready);
       known("s_axi_arready", s_axi_arready);
-      checked++;
-    end
-    if (edge_count >= ACTED) begin
       known("s_axi_bvalid", s_axi_bvalid);
       known("s_axi_rvalid", s_axi_rvalid);
+      checked++;
     end
     if (edge_count == RUN) begin
       if (errors == 0)
