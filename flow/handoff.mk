@@ -200,7 +200,7 @@ HANDOFF_NOTES += \
     --note '$(TOP_DESIGN)/*.odb=database of the router after the metal ECO on the hold ECO of release 1.1' \
     --note '$(TOP_DESIGN)/*.def=database after the metal ECO as DEF'
 else
-HANDOFF_TITLE := $(HANDOFF_TITLE), 1.0 GHz grade$(if $(filter 1g_lp,$(GRADE)),$(handoff_comma) release 1.3 with gated clocks)
+HANDOFF_TITLE := $(HANDOFF_TITLE), 1.0 GHz grade$(if $(filter 1g_lp,$(GRADE)),$(handoff_comma) release 1.3 with gated clocks)$(if $(filter 1g_reset,$(GRADE)),$(handoff_comma) release 1.4 with gated clocks and the reset repairs)
 HANDOFF_NOTES += \
     --note '$(TOP_DESIGN)/*.lef=abstract of the database after the hold ECO, each layer closed past a 1 um edge band' \
     --note '*.sdc=sourced project files written in place' \
@@ -311,8 +311,11 @@ handoff-layouts:
 	$(MAKE) --no-print-directory GRADE= METAL= LEVEL=dte_encoder final views
 	$(MAKE) --no-print-directory GRADE= METAL= LEVEL=dte_encoder eco-src eco-partition
 else
+# Release 1.4 keeps release 1.3's partition
+HANDOFF_PARTITION_GRADE := $(if $(filter 1g_reset,$(GRADE)),1g_lp,$(GRADE))
+
 handoff-layouts:
-	$(MAKE) --no-print-directory GRADE=$(GRADE) LEVEL=dte_encoder final views
+	$(MAKE) --no-print-directory GRADE=$(HANDOFF_PARTITION_GRADE) LEVEL=dte_encoder final views
 	$(MAKE) --no-print-directory GRADE=$(GRADE) LEVEL=dte_top final
 	$(MAKE) --no-print-directory GRADE= LEVEL=dte_encoder final views
 	$(MAKE) --no-print-directory GRADE= LEVEL=dte_encoder eco-src eco-partition

@@ -47,6 +47,10 @@ reason = "scan chains are stitched after global placement"
 figure = "bench_load_rate_pct"     # hitting loads on every core at the smallest N that sustains one a cycle
 min    = 100.0
 
+[[goal]]
+figure = "hold_slack_ns"           # 5 ps of hold beyond the uncertainty at every timed end
+min    = 0.005
+
 # --------------------------------------------------------------------------
 # Port budgets
 # --------------------------------------------------------------------------

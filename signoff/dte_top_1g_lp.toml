@@ -58,6 +58,10 @@ lib  = { slow = "build/1g_lp/dte_encoder/views/dte_encoder.slow.lib", typical = 
 # The grade's partition sign-off run
 report = "build/signoff/dte_encoder_1g_lp/report.json"
 
+[[goal]]
+figure = "hold_slack_ns"           # 5 ps of hold beyond the uncertainty at every timed end
+min    = 0.005
+
 # --------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # --------------------------------------------------------------------------
