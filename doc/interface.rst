@@ -23,8 +23,12 @@ clock named.
    ``axi_clk``            in      1      -          register clock, 2.222 ns, from ``clk``'s source
    ``rst_n``              in      1      clk        synchronous reset of the ``clk`` domain
    ``axi_rst_n``          in      1      axi_clk    synchronous reset of the ``axi_clk`` domain
-   ``retK_valid``         in      1      clk        core K offers a retired operation
-   ``retK_ready``         out     1      clk        partition K accepts it
+   ``retK_valid``         in      1      clk        core K offers a retired operation, and may
+                                                    change or withdraw an offer that has not
+                                                    transferred
+   ``retK_ready``         out     1      clk        partition K accepts it, and an operation
+                                                    transfers in a cycle with ``retK_valid``
+                                                    and ``retK_ready`` both high
    ``retK_type``          in      2      clk        0 load, 1 store, 2 and 3 reserved
    ``retK_addr``          in      40     clk        byte address
    ``retK_data``          in      64     clk        load value or store data
@@ -105,9 +109,11 @@ e, Section 3).
 3 Registers
 ===========
 
-Table 3 lists the registers. Offsets are byte addresses, bits 1:0 of the
-address are ignored, and unmapped offsets read 0 and ignore writes. Every
-response is OKAY. RW registers honour the write strobes.
+Table 3 lists the registers. Offsets are byte addresses and bits 1:0 of
+the address are ignored. Unmapped offsets, and bits that Table 3 (with
+Table 3a from release 1.2) does not list, read 0 and ignore writes, in
+every release. Every response is OKAY. RW registers honour the write
+strobes.
 
 .. table:: Table 3. Register map
 
@@ -118,7 +124,10 @@ response is OKAY. RW registers honour the write strobes.
                                                               periodic resynchronization, 0 off
    0x004       STATUS           RO      clk        rst_n      [11:0] LEVEL, buffer words (0 to 2048);
                                                               [16] ENABLED, effective enable;
-                                                              [17] HOLDOFF, enable held low after a fall;
+                                                              [17] HOLDOFF, 1 in cycles f to f+14 after a fall
+                                                              of the effective enable at edge f, and 0 while
+                                                              a rise waits only for CTRL.ENABLE or for a
+                                                              pending synchronization entry;
                                                               [18] UNCORR, ECC_UNCORR is nonzero
    0x008       ECC_CORR         RW      clk        rst_n      [31:0] corrected codewords
    0x00C       ECC_UNCORR       RW      clk        rst_n      [31:0] uncorrectable codewords
@@ -126,7 +135,10 @@ response is OKAY. RW registers honour the write strobes.
                                                               half, of the last drained word with an error
    0x014       INJECT           RW      clk        rst_n      [6:0] POS_A; [7] EN_A; [14:8] POS_B; [15] EN_B
    0x020+16K   CORE_PKTS[K]     RW      clk        rst_n      [31:0] packets pushed by partition K
-   0x024+16K   CORE_STALLS[K]   RW      clk        rst_n      [31:0] cycles with retK_valid high, retK_ready low
+   0x024+16K   CORE_STALLS[K]   RW      clk        rst_n      [31:0] cycles with retK_valid high, retK_ready
+                                                              low, except cycles in which rst_n holds the clk
+                                                              domain in reset (k+2 to m+1, Section 2.2 of the
+                                                              specification)
    0x028+16K   CORE_RSVD[K]     RW      clk        rst_n      [31:0] accepted operations of a reserved type
    ==========  ===============  ======  =========  =========  ====================================================
 
@@ -194,7 +206,7 @@ them again from cycle e+1.
    Counter          Event                                              Reaches it in
    ===============  =================================================  =================
    CORE_STALLS[K]   cycle c with ``retK_valid`` high, ``retK_ready``   c+1
-                    low
+                    low, and the ``clk`` domain not in reset
    CORE_RSVD[K]     handshake of a reserved type in cycle c            c+1
    CORE_PKTS[K]     packet pushed by partition K in cycle c            c+1
    ECC_CORR         word drained in cycle d with correctable halves    d
@@ -208,7 +220,7 @@ write of ECC_UNCORR releases it, whatever its data and strobes, in the
 cycle of the write's ``clk`` pulse. In that cycle a drained word with an
 error loads ECC_SYND, and an uncorrectable one sets the hold again.
 ``rst_n`` clears the hold with ECC_SYND. The hold does not depend on
-FREEZE. Bits of CTRL other than ENABLE, FREEZE and RESYNC_PERIOD read 0.
+FREEZE.
 
 A word with one correctable and one uncorrectable half cannot be made at
 the ports, because INJECT flips two bits of a word and such a word needs
@@ -319,9 +331,9 @@ testbench must accept both.
        packets, invalidations and shadow updates. Operations accepted once
        the traced bit is 0 are discarded, and ready no longer waits for
        FIFO slots. Packets already in the FIFOs and the trace buffer are
-       kept and drained. The effective enable stays 0 for at
-       least 16 cycles (STATUS.HOLDOFF), and a new enable within that time
-       waits for its end.
+       kept and drained. The effective enable falls at edge f, which is
+       e+1 for CTRL taking the write at edge e, and stays 0 in cycles f to
+       f+15. A new enable rises at edge f+16 at the earliest.
      - 3.4, 3.7, 4.6
    * - An AXI write and a hardware update of the same counter in one
        ``clk`` cycle, the cycle of the write's ``clk`` pulse
@@ -372,13 +384,15 @@ testbench must accept both.
      - 2.2, 4.7
    * - ``axi_rst_n`` sampled low at ``axi_clk`` edge k during an AXI
        transfer
-     - Handshakes that complete at the edge ending cycle k stand. From
-       cycle k+1 to cycle m every AXI ready is low, a transfer whose
-       handshake has not completed is dropped and a pending response is
-       discarded, so the manager must issue that transfer again. CTRL is 0
-       from cycle k+2 and tracing stops as at a disable. RESYNC_PERIOD is
-       0 with it, so the periodic resynchronization is off until software
-       writes the field again. The ``clk`` domain keeps running.
+     - A write whose later handshake completes at edge k or earlier takes
+       effect. From cycle k+1 to cycle m every AXI ready is low. A transfer
+       whose handshake completes at the edge ending cycle k, or has not
+       completed by then, is dropped, and every response not taken by then
+       is discarded, so the manager issues again every transfer that got
+       no response. CTRL is 0 from cycle k+2 and tracing stops as at a
+       disable. RESYNC_PERIOD is 0 with it, so the periodic
+       resynchronization is off until software writes the field again. The
+       ``clk`` domain keeps running.
      - 2.2
    * - ``rst_n`` ending with CTRL.ENABLE at 1
      - The effective enable is 0 after reset and rises at the first cycle
@@ -422,8 +436,10 @@ testbench must accept both.
      - The counters, ECC_SYND and the hold are reset as in release 1.1,
        and FREEZE stays 1, so the counters stay at 0 after reset until
        FREEZE is cleared. A CTRL write while ``rst_n`` is in effect loads
-       FREEZE. An AXI write in the first cycle after reset loads a counter
-       as usual.
+       FREEZE. A counter write whose later handshake has not completed by
+       cycle k+1 waits with its readies low and acts after the reset. Every
+       write whose ``clk`` pulse falls in cycle m+2 or later acts, and one
+       whose pulse falls in cycles k+2 to m+1 is lost.
      - 3.1
    * - ``axi_rst_n`` alone in mid-traffic with FREEZE at 1 (release 1.2)
      - FREEZE is 0 from cycle k+2 with the rest of CTRL, so the counters

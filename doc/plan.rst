@@ -77,13 +77,16 @@ Every register belongs to exactly one clock domain, which Table 2 states.
    ==========================================  =========  ============
 
 A register write that targets ``clk`` state reaches ``clk`` as exactly one
-``clk``-cycle pulse. The AXI side toggles a phase bit with each such write
-and holds the written data and address until the next write. The ``clk``
-side compares the phase bit with its own registered copy and acts for one
-cycle when they differ. A level held for one ``axi_clk`` cycle would span
-two ``clk`` edges and act twice. While either reset is in effect, the
-``clk`` copy follows the phase bit without acting, so that a reset of one
-domain alone never replays the last write.
+``clk``-cycle pulse, in cycle h+4, h being the ``clk`` cycle at whose end
+its later handshake (AW or W) completes, and acts at the end of that
+cycle. The AXI side toggles a phase bit with each such write and holds
+the written data and address until the next write. The ``clk`` side
+compares the phase bit with its own registered copy, which has no reset,
+and acts for one cycle when they differ. A level held for one ``axi_clk``
+cycle would span two ``clk`` edges and act twice. A phase bit that
+``axi_rst_n`` returns makes a pulse with the held address returned to
+CTRL, which writes nothing, so neither reset replays the last write.
+Section 2.2 gives the writes that ``rst_n`` loses.
 
 Reads of ``clk`` state are plain synchronous paths into the ``axi_clk``
 read-data register, timed with one ``clk`` period.
@@ -116,23 +119,40 @@ high again.
    =================================  ===================  ==================
 
 A cycle is numbered by the edge that starts it. A unit in reset in cycle
-c takes its reset values at the edge that ends cycle c. Every ready of a
-port (``retK_ready``, the AXI readies) and ``fnl_valid`` is low in every
-cycle in which the logic behind it is in reset, so no port accepts a
-transfer that reset would lose. A ready may be high in the first cycle
-after reset.
+c takes its reset values at the edge that ends cycle c. The row of
+readies in Table 3 covers ``retK_ready`` and ``fnl_valid`` for ``rst_n``
+and every AXI ready for ``axi_rst_n``. For ``rst_n`` the AXI write
+readies are low for a write of a ``clk`` register (every register but
+CTRL, whose logic ``rst_n`` does not reset) in every ``axi_clk`` cycle
+that begins at a ``clk`` edge from k+1 to m, so no such write completes a
+handshake in cycles k+2 to m+1. No retirement, funnel word or register
+write is therefore taken while the logic behind it is in reset. A ready
+may be high in the first cycle after reset.
 
 While ``rst_n`` is in effect the partitions, the spine, the merge unit, the
 packer, the trace buffer pointers, the event counters, the syndrome and
 injection registers and the effective enable are reset. The AXI4-Lite port
-keeps working. Reads of ``clk`` registers return their reset values, and
-writes to them complete with OKAY and have no effect.
+keeps working, and reads of ``clk`` registers return their reset values.
+A write of a ``clk`` register whose later handshake has not completed by
+cycle k+1 waits with its readies low, completes it in cycle m+2 at the
+earliest and acts. One whose handshakes both completed by cycle k+1 is in
+flight when the reset reaches the register block, like a retirement
+transfer of cycle k+1. It is lost when its pulse falls in cycles k+2 to
+m+1 and acts otherwise, so every write whose pulse falls in cycle m+2 or
+later acts, the first cycle after reset included. A CTRL write is taken
+while ``rst_n`` is in effect. In the ``axi_clk`` cycles that begin at
+edges k+1 to m, AWREADY rises in the cycle after the one in which AWVALID
+first shows offset 0x000, and WREADY once that address has been taken, so
+the write takes two ``axi_clk`` cycles more than usual. Outside those
+cycles the readies are high when the channel is idle.
 
 While ``axi_rst_n`` is in effect the CTRL register and the AXI channels are
-reset and no AXI channel accepts a transfer. A transfer whose handshake
-has not completed is dropped, and a pending response is discarded. CTRL
-returns to 0, so tracing stops as at a software disable (Section 3.7). The
-``clk`` domain keeps running.
+reset and no AXI channel accepts a transfer. A write whose later handshake
+completes at edge k or earlier takes effect. A transfer whose handshake
+completes at the edge ending cycle k, or has not completed by then, is
+dropped, and a response not taken by then is discarded. CTRL returns to
+0, so tracing stops as at a software disable (Section 3.7). The ``clk``
+domain keeps running.
 
 2.3 Modes
 ---------
@@ -574,24 +594,27 @@ encoding, and the arm is then cleared.
 
 The effective enable is a ``clk`` register. It falls when CTRL.ENABLE is 0,
 at the first edge that sees it at 0, and when an uncorrectable word is
-drained. After every fall it stays 0 for at least 16 cycles, which is
+drained. The fall edge f is e+1 for a CTRL write of ENABLE 0 taken at edge
+e, and d+1 for an uncorrectable word drained in cycle d. A fall at edge f
+keeps the effective enable 0 in cycles f to f+15 (the hold-off), which is
 longer than the enable path, the partition pipeline and the push path
 together, so that every traced operation has left stage H and its push
-mask is in the order FIFO before the next rise. It rises when
-CTRL.ENABLE is 1, the 16 cycles have passed, no synchronization entry is
-still in the order FIFO, and ``rst_n`` is not in effect. Every rise writes a synchronization entry and clears the shadows
+mask is in the order FIFO before the next rise. It rises, at edge f+16 at
+the earliest, when CTRL.ENABLE is 1, the hold-off has passed, no
+synchronization entry is still in the order FIFO, and ``rst_n`` is not in
+effect. Every rise writes a synchronization entry and clears the shadows
 (Section 3.7). After ``rst_n`` ends with CTRL.ENABLE at 1, the effective
 enable rises at the first chance and a synchronization word follows, as
 after a software enable.
 
 The hold-off count is elapsed after ``rst_n``, so the first rise needs no
-wait. When a fall and a rise are both due in one cycle, the fall wins. An
-uncorrectable word drained while the effective enable is already 0 does
-not start the hold-off again. The decoder is not affected, because no
-operation is traced while the enable is 0, the hold-off of the last fall
-already covers every operation still in flight, and the decoder discards
-everything from the marker to the synchronization word that the next rise
-writes.
+wait. An uncorrectable word drained while the effective enable is 0, in
+the cycle that ends with a rise too, neither delays the rise nor starts
+the hold-off again, and the rise's synchronization word follows the
+marker. The decoder is not affected, because no operation is traced while
+the enable is 0, the hold-off of the last fall already covers every
+operation still in flight, and the decoder discards everything from the
+marker to the synchronization word that the next rise writes.
 
 4.7 Funnel Port
 ---------------
@@ -1575,7 +1598,7 @@ sign-off configurations of both levels name them.
 
 Every run checks the funnel stream, packet by packet in merged order,
 against the bench's own shadow model of the four cores. In every cycle it
-checks that the readies and ``fnl_valid`` are low while ``rst_n`` is in
+checks that ``retK_ready`` and ``fnl_valid`` are low while ``rst_n`` is in
 effect, that no output is unknown after reset, that every ready is high
 from 40 cycles after a disable, that ``fnl_data`` holds while the funnel
 stalls, and that AXI responses come only when owed and are held until
@@ -1933,7 +1956,10 @@ above the margin by what each step was seen to lose. The partition's
 repair after the tree aims at 14 ps, because the routed wires took 4.6 ps
 of its first aim of 10 ps (run 026). The top's hold ECO on the routed
 database pads every end under 8 ps in its own and in the flat reference,
-each 2 ps past it, so that sign-off's extraction still finds 5 ps.
+each 2 ps past it, so that sign-off's extraction still finds 5 ps. Each
+level's sign-off configuration of the grade holds the margin as a goal
+of 0.005 ns on ``hold_slack_ns``, and the flat-timing check fails a hold
+slack under 5 ps.
 
 12.6 Partition Lag and Hold Cells
 ---------------------------------
@@ -2052,7 +2078,7 @@ counter from cycle e+1.
    Counter          Event                                              Reaches it in
    ===============  =================================================  =================
    CORE_STALLS[K]   cycle c with ``retK_valid`` high, ``retK_ready``   c+1
-                    low
+                    low, and the ``clk`` domain not in reset
    CORE_RSVD[K]     handshake of a reserved type in cycle c            c+1
    CORE_PKTS[K]     packet pushed by partition K in cycle c            c+1
    ECC_CORR         word drained in cycle d with correctable halves    d
@@ -2510,3 +2536,38 @@ change an ECC counter, whose increment can be two. The sign-off configurations
 ``dte_encoder_1g_lp`` and ``dte_top_1g_lp`` take the limits of their
 names. ``make signoff-lp`` builds both levels from the patched RTL, runs
 their sign-off and the project's checks on the new layouts.
+
+15 Release 1.4: Reset Repairs
+=============================
+
+Release 1.4 is release 1.3 with the register block's behaviour at reset
+that Section 2.2 and the ports and registers give. The partition, its RTL
+and its layout are release 1.3's. The top is laid out again from its
+changed RTL with release 1.3's constraints, layout settings, die, pins
+and partition placements, so every limit and goal of release 1.3 holds.
+Table 49 lists the changes, all in the register block.
+
+.. table:: Table 49. Register block changes of release 1.4
+
+   ==============================  ==================================================
+   Signal                          Change
+   ==============================  ==================================================
+   ``s_axi_bvalid``,               loaded with the sampled ``axi_rst_n`` as a term,
+   ``s_axi_rvalid``                so both are low from the first cycle in reset
+   ``s_axi_awready``,              low while the ``clk`` side's sample of ``rst_n``
+   ``s_axi_wready``                is low, except for a write of CTRL, whose address
+                                   is taken once AWVALID shows it and whose data
+                                   once the address is held
+   ``clk`` copies of the write     no reset, so a pulse outside the reset always acts
+   phase
+   ==============================  ==================================================
+
+The readies read the ``clk`` domain's first reset register
+(``rst_sample_n``) on ``axi_clk``. The path is an ordinary one between the
+synchronous clocks, timed with one ``clk`` period, and has no exception.
+The testbench's resets run drives every case of Section 2.2 at both
+resets' edges, and the four-state check judges every ready and valid of
+the ports from the first cycle in reset. The sign-off configurations
+``dte_encoder_1g_reset`` and ``dte_top_1g_reset`` take release 1.3's
+limits, and ``make signoff-reset`` builds the top, runs the sign-off of
+both levels and the project's checks.
