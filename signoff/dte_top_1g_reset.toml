@@ -6,10 +6,15 @@
 include = "signoff/dte_top_1g_lp.limits.toml"
 design  = "designs/dte_top_1g_reset.json"
 
+# -D top_build=... times another layout of the top, such as one built
+# with a lower hold margin to see the hold goal fail
+[vars]
+top_build = "build/1g_reset/dte_top"
+
 [files]
 synth = "build/1g_reset/dte_top/synth/synth.v"
-def   = "build/1g_reset/dte_top/eco/eco.def"
-gds   = "build/1g_reset/dte_top/eco/eco.gds"
+def   = "$top_build/eco/eco.def"
+gds   = "$top_build/eco/eco.gds"
 
 [[mode]]
 name = "func"
@@ -52,7 +57,7 @@ reason = "scan chains are stitched after global placement"
 # --------------------------------------------------------------------------
 [[macro]]
 name = "dte_encoder"
-lef  = "build/1g_reset/dte_top/abstract/dte_encoder.lef"
+lef  = "$top_build/abstract/dte_encoder.lef"
 gds  = "build/1g_lp/dte_encoder/final/final.gds"
 lib  = { slow = "build/1g_lp/dte_encoder/views/dte_encoder.slow.lib", typical = "build/1g_lp/dte_encoder/views/dte_encoder.typical.lib", fast = "build/1g_lp/dte_encoder/views/dte_encoder.fast.lib" }
 # The grade's partition sign-off run

@@ -129,7 +129,7 @@
      axi_plain = 1'b0;
      if (axi_hs_cycle != h)
        fail($sformatf("write of %03h planned for cycle %0d completed in %0d", addr, h, axi_hs_cycle));
-@@ -3770,6 +3793,241 @@
+@@ -3770,6 +3793,247 @@
    endtask
  
    // ==========================================================================
@@ -296,10 +296,13 @@
 +
 +  // CTRL written and read back while rst_n is in effect
 +  task automatic ctrl_write_in_clk_reset();
-+    bit [31:0] value = {16'd0, 8'd42, 6'd0, 1'b1, ctrl_enable};
-+    bit [31:0] kept  = ctrl_value();
++    bit [31:0] value;
++    bit [31:0] kept;
 +    int        written;
 +    int        read;
++
++    value = {16'd0, 8'd42, 6'd0, 1'b1, ctrl_enable};
++    kept  = ctrl_value();
 +
 +    wait_quiet();
 +    cycles(4);
@@ -325,7 +328,10 @@
 +  endtask
 +
 +  task automatic clk_reset_writes();
-+    bit [11:0] regs [2] = '{R_ECC_CORR, r_rsvd(1)};
++    bit [11:0] regs [2];
++
++    regs[0] = R_ECC_CORR;
++    regs[1] = r_rsvd(1);
 +
 +    // Ten cycles in, and due in the first two cycles of the reset
 +    section("clk register writes offered while rst_n is in effect");
