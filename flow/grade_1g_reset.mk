@@ -9,7 +9,9 @@
 # 1.3's constraints and layout settings.
 
 ifeq ($(LEVEL),dte_encoder)
+ifneq ($(filter $(STAGES) views equiv early,$(MAKECMDGOALS)),)
 $(error release 1.4 keeps release 1.3's partition; build it with GRADE=1g_lp)
+endif
 endif
 
 include flow/grade_1g_lp.mk

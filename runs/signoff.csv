@@ -69,6 +69,33 @@ dte_encoder_1g_lp,setup_slack_ns,0.041807
 dte_encoder_1g_lp,synth_cells,21057
 dte_encoder_1g_lp,timed_endpoints,43441
 dte_encoder_1g_lp,wire_length_um,195134
+dte_encoder_1g_reset,bench_cycles,8343
+dte_encoder_1g_reset,bench_load_rate_pct,100
+dte_encoder_1g_reset,bench_load_rate_pct_n0,100
+dte_encoder_1g_reset,bench_load_rate_pct_n1,8
+dte_encoder_1g_reset,bench_load_rate_pct_n12,95.5
+dte_encoder_1g_reset,bench_load_rate_pct_n16,100
+dte_encoder_1g_reset,bench_load_rate_pct_n2,15.9
+dte_encoder_1g_reset,bench_load_rate_pct_n255,100
+dte_encoder_1g_reset,bench_load_rate_pct_n32,100
+dte_encoder_1g_reset,bench_load_rate_pct_n4,31.8
+dte_encoder_1g_reset,bench_load_rate_pct_n8,63.6
+dte_encoder_1g_reset,bench_mean_packet_bytes,9.1
+dte_encoder_1g_reset,bench_miss_rate,0.321
+dte_encoder_1g_reset,bench_store_rate,0.702
+dte_encoder_1g_reset,cell_area_um2,4459.37
+dte_encoder_1g_reset,cell_power_mw,2.25562
+dte_encoder_1g_reset,core_area_um2,11544.5
+dte_encoder_1g_reset,die_area_um2,11544.5
+dte_encoder_1g_reset,excepted_endpoints,0
+dte_encoder_1g_reset,exceptions,1
+dte_encoder_1g_reset,hold_slack_ns,0.00787
+dte_encoder_1g_reset,period_ns,1
+dte_encoder_1g_reset,power_mw,10.6135
+dte_encoder_1g_reset,setup_slack_ns,0.041807
+dte_encoder_1g_reset,synth_cells,21057
+dte_encoder_1g_reset,timed_endpoints,43441
+dte_encoder_1g_reset,wire_length_um,195134
 dte_encoder_eco,bench_cycles,8343
 dte_encoder_eco,bench_load_rate_pct,100
 dte_encoder_eco,bench_load_rate_pct_n0,100
@@ -191,6 +218,33 @@ dte_top_1g_metal,setup_slack_ns,0.024177
 dte_top_1g_metal,synth_cells,11957
 dte_top_1g_metal,timed_endpoints,19719
 dte_top_1g_metal,wire_length_um,167322
+dte_top_1g_reset,bench_cycles,8343
+dte_top_1g_reset,bench_load_rate_pct,100
+dte_top_1g_reset,bench_load_rate_pct_n0,100
+dte_top_1g_reset,bench_load_rate_pct_n1,8
+dte_top_1g_reset,bench_load_rate_pct_n12,95.5
+dte_top_1g_reset,bench_load_rate_pct_n16,100
+dte_top_1g_reset,bench_load_rate_pct_n2,15.9
+dte_top_1g_reset,bench_load_rate_pct_n255,100
+dte_top_1g_reset,bench_load_rate_pct_n32,100
+dte_top_1g_reset,bench_load_rate_pct_n4,31.8
+dte_top_1g_reset,bench_load_rate_pct_n8,63.6
+dte_top_1g_reset,bench_mean_packet_bytes,9.1
+dte_top_1g_reset,bench_miss_rate,0.321
+dte_top_1g_reset,bench_store_rate,0.702
+dte_top_1g_reset,cell_area_um2,2362.19
+dte_top_1g_reset,cell_power_mw,3.21029
+dte_top_1g_reset,core_area_um2,73989
+dte_top_1g_reset,die_area_um2,73989
+dte_top_1g_reset,excepted_endpoints,0
+dte_top_1g_reset,exceptions,1
+dte_top_1g_reset,hold_slack_ns,0.007922
+dte_top_1g_reset,period_ns,1
+dte_top_1g_reset,power_mw,53.9047
+dte_top_1g_reset,setup_slack_ns,0.034903
+dte_top_1g_reset,synth_cells,11713
+dte_top_1g_reset,timed_endpoints,19792
+dte_top_1g_reset,wire_length_um,164732
 dte_top_eco,bench_cycles,8343
 dte_top_eco,bench_load_rate_pct,100
 dte_top_eco,bench_load_rate_pct_n0,100
