@@ -86,3 +86,9 @@ run,level,stage,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 037c,dte_top_1g_metal,signoff,24.2,0.0,8.0,0,0,2402.8,16825,5d1be83,make signoff-metal --release in a fresh clone; both SIGNOFF PASS; record equal to run 034
 037d,dte_top_1g_lp,mutants,,,,,,,,16f6af5,extra draw --seed 2 on the final bench; 29/30 and 17/20; survivors 13 91 93 107 in dte_counter.sv proved equal by lp-check-counter-mutants
 037e,dte_top_1g_lp,signoff,28.4,0.0,7.5,0,0,2408.3,16659,47bc358,make signoff-lp --release in a fresh clone; both SIGNOFF PASS (29 and 30 passed); record equal to run 036; every project check; exit 0
+038a,dte_top_1g_reset,final,33.5,0.0,10.3,0,0,,16209,e95e7ee,release 1.4 top around release 1.3's partition; flow's final report; 234 trunk delay cells; 1404 hold buffers
+038b,dte_top_1g_lp,final,30.2,0.0,10.1,0,0,,16659,e95e7ee,release 1.3's top rebuilt for comparison; cells equal to run 036; 197 trunk delay cells; 1981 hold buffers
+038c,dte_encoder_1g_reset,signoff,41.8,0.0,7.9,0,0,4459.4,24613,d9dae66,SIGNOFF FAIL: resets run on the sign-off simulator wrote CTRL (array initialised with a function call read as zeros)
+038d,dte_encoder_1g_reset,signoff,41.8,0.0,7.9,0,0,4459.4,24613,cb4cb04,--record; SIGNOFF PASS 28 passed; 10.613 mW; figures equal to release 1.3's partition
+038e,dte_top_1g_reset,signoff,34.9,0.0,7.9,0,0,2362.2,16209,cb4cb04,--record; SIGNOFF PASS 29 passed; 53.905 mW; 3.210 mW in the top's cells
+038f,dte_top_1g_reset,signoff,35.4,0.0,1.8,0,,,,cb4cb04,bad input: top with 3 ps hold margins; --only slack,goals; slack PASS; hold goal FAIL 1.84 ps; flat hold 3.2 ps FAIL
