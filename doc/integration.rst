@@ -97,8 +97,12 @@ is first sampled low, and edge m, at which it is first sampled high again.
    ==============================  ===================  ===================
 
 The retirement readies and ``fnl_valid`` follow the ``rst_n`` column and the
-AXI readies the ``axi_rst_n`` column. A ready may be high in the first
-cycle after reset.
+AXI readies and response valids the ``axi_rst_n`` column. While ``rst_n``
+is in effect the AXI port also holds AWREADY and WREADY low for every
+write but one of CTRL, so such a write waits and acts once the reset has
+ended (Section 2.2 of the specification). A manager must therefore not
+time out a register write during ``rst_n``. A ready may be high in the
+first cycle after reset.
 
 3 Port Budgets
 ==============
