@@ -231,5 +231,4 @@ the locked list has no row for it, so their full sign-off ends FAIL.
 No full sign-off of a release 1.0 to 1.3 configuration ran from this
 tree, and their gate-level and mutant rows were judged only by their
 keys, not by a run. The sign-off runs of this record ran in the working
-tree with ``--record``. A release run in a fresh clone and CI are
-recorded in run 039.
+tree with ``--record``. A release run in a fresh clone and CI are in run 039.

@@ -92,3 +92,5 @@ run,level,stage,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 038d,dte_encoder_1g_reset,signoff,41.8,0.0,7.9,0,0,4459.4,24613,cb4cb04,--record; SIGNOFF PASS 28 passed; 10.613 mW; figures equal to release 1.3's partition
 038e,dte_top_1g_reset,signoff,34.9,0.0,7.9,0,0,2362.2,16209,cb4cb04,--record; SIGNOFF PASS 29 passed; 53.905 mW; 3.210 mW in the top's cells
 038f,dte_top_1g_reset,signoff,35.4,0.0,1.8,0,,,,cb4cb04,bad input: top with 3 ps hold margins; --only slack,goals; slack PASS; hold goal FAIL 1.84 ps; flat hold 3.2 ps FAIL
+039a,dte_top_1g_reset,signoff,34.9,0.0,7.9,0,0,2362.2,16209,cf81576,make signoff-reset --release in a fresh clone; both SIGNOFF PASS (29 and 30 passed); record equal to run 038; every project check; exit 0 after 6209 s
+039b,ci,ci,,,,,,,,cf81576,.ci/run in a fresh clone with an empty HOME; 22 passed 0 failed; 1601 s beside the release run
