@@ -96,16 +96,17 @@
        default: ;
      endcase
  
-@@ -1263,6 +1280,8 @@
+@@ -1263,6 +1280,9 @@
  
      resync_resets();
      metal_resets();
 +    clk_reset_writes();
 +    axi_reset_responses();
++    clk_reset_events();
    endtask
  
    // ==========================================================================
-@@ -3245,15 +3264,19 @@
+@@ -3245,15 +3265,19 @@
    endfunction
  
    // A write whose handshake completes in cycle h, issued from an idle
@@ -129,7 +130,7 @@
      axi_plain = 1'b0;
      if (axi_hs_cycle != h)
        fail($sformatf("write of %03h planned for cycle %0d completed in %0d", addr, h, axi_hs_cycle));
-@@ -3770,6 +3793,247 @@
+@@ -3770,6 +3794,321 @@
    endtask
  
    // ==========================================================================
@@ -371,6 +372,80 @@
 +    axi_write(R_ECC_CORR, 32'h0);
 +    set_enable(1'b1);
 +    expect_sync();
++  endtask
++
++  // --------------------------------------------------------------------------
++  // rst_n and the port events
++  // --------------------------------------------------------------------------
++
++  // A stall on each core set in stalled and a reserved handshake on
++  // every other core, in cycle k + 1, the last cycle before rst_n holds the
++  // clk domain in reset. Both reach their counters in k + 2 and are lost.
++  // Edge m is length edges after k and rises with axi_clk when rising is set.
++  task automatic events_before_clk_reset(int length, bit rising, bit [3:0] stalled);
++    int       edge_k;
++    int       edge_m;
++    bit [3:0] valid_seen;
++    bit [3:0] ready_seen;
++
++    wait_quiet();
++    cycles(4);
++    sync_mark = sb.syncs;
++    edge_k = now() + 12;
++    if ((axi_clk ^ 1'((edge_k + length - now()) & 1)) != rising) edge_k++;
++    edge_m = edge_k + length;
++
++    // A store taken in k - 4 holds ready low in k + 1. The stalled reserved
++    // operation stays offered through the reset.
++    for (int k = 0; k < 4; k++) begin
++      if (stalled[k]) st(k, make_addr(28'h0_C600 + 28'(k), 8 + k, k), rnd64(), edge_k - 4);
++      offer(mk(k, 2'd2 + 2'(k & 1), make_addr(28'h0_C700, k, 1), rnd64()), edge_k + 1);
++      offer(mk(k, 2'd3 - 2'(k & 1), make_addr(28'h0_C700, k, 2), rnd64()), edge_m + 2);
++    end
++
++    while (now() <= edge_m + 2) begin
++      if (now() == edge_k - 2) rst_n_next = 1'b0;
++      if (now() == edge_m - 2) rst_n_next = 1'b1;
++      if (now() == edge_k + 1) begin
++        valid_seen = ret_valid;
++        ready_seen = ret_ready;
++      end
++      cycles(1);
++    end
++
++    if (rst_k != edge_k || rst_m != edge_m)
++      fail($sformatf("rst_n planned from edge %0d to %0d, sampled low from %0d to %0d",
++                     edge_k, edge_m, rst_k, rst_m));
++    for (int k = 0; k < 4; k++)
++      if (valid_seen[k] !== 1'b1 || ready_seen[k] !== !stalled[k])
++        fail($sformatf("core %0d shows valid %b and ready %b in cycle %0d, planned as a %0s",
++                       k, valid_seen[k], ready_seen[k], edge_k + 1, stalled[k] ? "stall" : "handshake"));
++
++    // Counting again: a stall and a reserved handshake once tracing is back
++    expect_sync();
++    wait_accepted();
++    for (int k = 0; k < 4; k++) begin
++      st(k, make_addr(28'h0_C800 + 28'(k), 12 + k, k), rnd64(), now() + 2);
++      offer(mk(k, 2'd2, make_addr(28'h0_C800, k, 3), rnd64()), now() + 7);
++    end
++    wait_quiet();
++
++    for (int k = 0; k < 4; k++)
++      if (stall_count[k] == 0 || rsvd_count[k] < 2)
++        fail($sformatf("core %0d made %0d stall cycles and %0d reserved handshakes after rst_n",
++                       k, stall_count[k], rsvd_count[k]));
++    check_counters($sformatf("after rst_n from edge %0d to %0d (axi_clk %0s at m, stall mask %b)",
++                             rst_k, rst_m, rising ? "rising" : "falling", stalled));
++  endtask
++
++  task automatic clk_reset_events();
++    int lengths [4] = '{1, 2, 3, 9};
++
++    // Each core has a stall at one parity and a handshake at the other
++    section("reserved handshakes and stalls in the last cycle before rst_n");
++    foreach (lengths[i])
++      for (int rising = 0; rising < 2; rising++)
++        events_before_clk_reset(lengths[i], bit'(rising), ((i + rising) % 2 == 1) ? 4'b1010 : 4'b0101);
 +  endtask
 +
 +  // ==========================================================================
