@@ -2567,7 +2567,12 @@ The readies read the ``clk`` domain's first reset register
 synchronous clocks, timed with one ``clk`` period, and has no exception.
 The testbench's resets run drives every case of Section 2.2 at both
 resets' edges, and the four-state check judges every ready and valid of
-the ports from the first cycle in reset. The sign-off configurations
+the ports from the first cycle in reset. The run ends with ``rst_n``
+pulses of 1, 2, 3 and 9 cycles, each released on both ``axi_clk``
+parities, with a stall or a reserved handshake on every core in cycle
+k+1. Both events reach their counters in cycle k+2, in reset, and are
+lost, so every CORE_STALLS and CORE_RSVD register is read after the reset
+against the events from cycle m+2 on. The sign-off configurations
 ``dte_encoder_1g_reset`` and ``dte_top_1g_reset`` take release 1.3's
 limits, and ``make signoff-reset`` builds the top, runs the sign-off of
 both levels and the project's checks.

@@ -94,3 +94,8 @@ run,level,stage,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 038f,dte_top_1g_reset,signoff,35.4,0.0,1.8,0,,,,cb4cb04,bad input: top with 3 ps hold margins; --only slack,goals; slack PASS; hold goal FAIL 1.84 ps; flat hold 3.2 ps FAIL
 039a,dte_top_1g_reset,signoff,34.9,0.0,7.9,0,0,2362.2,16209,cf81576,make signoff-reset --release in a fresh clone; both SIGNOFF PASS (29 and 30 passed); record equal to run 038; every project check; exit 0 after 6209 s
 039b,ci,ci,,,,,,,,cf81576,.ci/run in a fresh clone with an empty HOME; 22 passed 0 failed; 1601 s beside the release run
+040a,dte_top,coverage,,,,,,,,64e8c9c,--only coverage on dte_top and the five configurations of releases 1.1 to 1.3; each OPEN on coverage:run with its new row; no coverage figure
+040b,dte_top_eco,signoff,43.8,0.0,2.1,0,0,,16851,64e8c9c,make signoff in a fresh clone; all four SIGNOFF OPEN on the listed resets rows; record equal to run 024; every project check but the listed reset-x; exit 0 after 6726 s
+040c,dte_top_1g_reset,bench,,,,,,,,e52baee,release 1.4 bench with clk_reset_events (patch one comment line older than e52baee): 16 of 16 pass; FAIL with the reset of reserved or of stall deleted (16 failures each)
+040d,dte_top_1g_reset,signoff,34.9,0.0,7.9,0,0,2362.2,16209,81c127a,make signoff-reset --release in a fresh clone with the new bench; both SIGNOFF PASS (29 and 30 passed); record equal to run 038; every project check; exit 0 after 9670 s
+040e,ci,ci,,,,,,,,81c127a,.ci/run in a fresh clone with an empty HOME; 22 passed 0 failed; 3061 s beside the release run
