@@ -665,7 +665,7 @@ module dte_tb;
     rst_n_next = 1'b0;
     cycles(length);
     if (parity >= 0) begin
-      // Edge m is a rising edge of axi_clk when axi_clk is low at the drive point
+      // Parity 0 makes edge m a rising edge of axi_clk, parity 1 a falling one
       while (((axi_clk == 1'b0) ? 1 : 0) != parity) @(tick);
     end
     rst_n_next = 1'b1;
